@@ -165,6 +165,7 @@ module grafton_csync
     .cfg             (cfg),
     .coefficients    (coefficients),
     .core_active     (core_active),
+    .core_enable_ack (core_enable),
     .result_req      (result_req),
     .result_bundle   (result_bundle),
     .result_ack      (result_ack)
@@ -182,6 +183,7 @@ module grafton_csync
   logic [11:0] sample_i1;
   logic [11:0] sample_q1;
   logic        window_complete;
+  logic        chirp_finished;
   logic        chirp_abort;
   logic        chirp_late;
   logic [15:0] dropped_count;
@@ -209,7 +211,7 @@ module grafton_csync
     .chirp_event        (chirp_event),
     .event_stamp        (event_stamp),
     .cycle_count        (cycle_count),
-    .window_complete    (window_complete),
+    .window_complete    (chirp_finished),
     .sample_valid       (sample_valid),
     .sample_first       (sample_first),
     .sample_offset      (sample_offset),
@@ -472,6 +474,10 @@ module grafton_csync
     .result_ack           (result_ack),
     .busy                 (tracker_busy)
   );
+
+  // A chirp that the frame buffer turns away is finished for the capture
+  // side too, so it is counted missed once
+  assign chirp_finished = window_complete | buffer_miss;
 
   assign pipeline_busy = frame_ready | engine_busy | estimator_busy | tracker_busy;
 

@@ -1,0 +1,2342 @@
+// ----------------------------------------------------------------------------
+// grafton_csync_tb.sv    Top-level testbench of the synchronizer
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module grafton_csync_tb;
+  import csync_tb_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Ports of the design
+  // --------------------------------------------------------------------------
+
+  logic        clk_core = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        pm_stop_req = 1'b0;
+  logic        pm_stop_ack;
+  logic        clk_adc = 1'b0;
+  logic        adc_valid = 1'b0;
+  logic [11:0] adc_i0 = '0;
+  logic [11:0] adc_q0 = '0;
+  logic [11:0] adc_i1 = '0;
+  logic [11:0] adc_q1 = '0;
+  logic        clk_ref = 1'b0;
+  logic        chirp_start;
+  logic [7:0]  chirp_fine;
+  logic [31:0] chirp_freq;
+  logic [15:0] chirp_phase;
+  logic        hclk = 1'b0;
+  logic        hsel = 1'b0;
+  logic [11:0] haddr = '0;
+  logic [1:0]  htrans = '0;
+  logic        hwrite = 1'b0;
+  logic [2:0]  hsize = 3'd2;
+  logic [2:0]  hburst = '0;
+  logic [3:0]  hprot = 4'b0011;
+  logic        hmastlock = 1'b0;
+  logic        hready;
+  logic [31:0] hwdata = '0;
+  logic [31:0] hrdata;
+  logic        hreadyout;
+  logic        hresp;
+  logic        irq;
+  logic        scan_clk = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  // Another slave's wait states on the shared ready
+  logic        hready_forced = 1'b0;
+  logic        hready_value = 1'b1;
+
+  assign hready = hready_forced ? hready_value : hreadyout;
+
+  grafton_csync dut (
+    .clk_core    (clk_core),
+    .rst_n       (rst_n),
+    .pm_stop_req (pm_stop_req),
+    .pm_stop_ack (pm_stop_ack),
+    .clk_adc     (clk_adc),
+    .adc_valid   (adc_valid),
+    .adc_i0      (adc_i0),
+    .adc_q0      (adc_q0),
+    .adc_i1      (adc_i1),
+    .adc_q1      (adc_q1),
+    .clk_ref     (clk_ref),
+    .chirp_start (chirp_start),
+    .chirp_fine  (chirp_fine),
+    .chirp_freq  (chirp_freq),
+    .chirp_phase (chirp_phase),
+    .hclk        (hclk),
+    .hsel        (hsel),
+    .haddr       (haddr),
+    .htrans      (htrans),
+    .hwrite      (hwrite),
+    .hsize       (hsize),
+    .hburst      (hburst),
+    .hprot       (hprot),
+    .hmastlock   (hmastlock),
+    .hready      (hready),
+    .hwdata      (hwdata),
+    .hrdata      (hrdata),
+    .hreadyout   (hreadyout),
+    .hresp       (hresp),
+    .irq         (irq),
+    .scan_clk    (scan_clk),
+    .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // --------------------------------------------------------------------------
+  // Run options
+  // --------------------------------------------------------------------------
+
+  string       test_name = "workload";
+  string       case_name = "";
+  int unsigned seed = 1;
+  real         core_period = 13.333;
+  real         adc_period = 40.0;
+  real         hclk_period = 20.0;
+  real         ref_period = 25.0;
+  real         watchdog_us = 700.0;
+
+  int unsigned random_state = 32'h1234_5678;
+
+  function automatic int unsigned random_next();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(random_next() % int'(high - low + 1));
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Reporting
+  // --------------------------------------------------------------------------
+
+  int error_count = 0;
+
+  function automatic void fail(input string message);
+    error_count = error_count + 1;
+    if (error_count <= 40) begin
+      $display("[%0.1f ns] ERROR: %s", $realtime, message);
+    end
+  endfunction
+
+  function automatic void note(input string message);
+    $display("[%0.1f ns] %s", $realtime, message);
+  endfunction
+
+  // Figures printed before the verdict
+  longint figure_update_cycles = -1;
+  longint figure_missed_chirps = -1;
+  longint figure_resume_chirp = -1;
+  longint figure_resume_restart = -1;
+
+  task automatic finish_run();
+    if (figure_update_cycles >= 0) begin
+      $display("FIGURE update_cycles %0d", figure_update_cycles);
+    end
+    if (figure_missed_chirps >= 0) begin
+      $display("FIGURE missed_chirps %0d", figure_missed_chirps);
+    end
+    if (figure_resume_chirp >= 0) begin
+      $display("FIGURE resume_from_chirp_cycles %0d", figure_resume_chirp);
+      $display("FIGURE resume_from_restart_cycles %0d", figure_resume_restart);
+    end
+    note($sformatf("test %s done after %0d core cycles, %0d errors", test_name, core_cycle, error_count));
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish(0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+
+  // A stopped clock holds its level; a restarted one gives its next edge a
+  // full half period later, so no stop or restart makes a runt pulse.
+  bit adc_running = 1'b1;
+  bit hclk_running = 1'b1;
+
+  task automatic run_clock_core(input real start);
+    #(start);
+    forever begin
+      #(core_period / 2.0);
+      clk_core = ~clk_core;
+    end
+  endtask
+
+  task automatic run_clock_ref(input real start);
+    #(start);
+    forever begin
+      #(ref_period / 2.0);
+      clk_ref = ~clk_ref;
+    end
+  endtask
+
+  task automatic run_clock_adc(input real start);
+    #(start);
+    forever begin
+      if (!adc_running) begin
+        wait (adc_running);
+      end
+      #(adc_period / 2.0);
+      if (adc_running) begin
+        clk_adc = ~clk_adc;
+      end
+    end
+  endtask
+
+  task automatic run_clock_hclk(input real start);
+    #(start);
+    forever begin
+      if (!hclk_running) begin
+        wait (hclk_running);
+      end
+      #(hclk_period / 2.0);
+      if (hclk_running) begin
+        hclk = ~hclk;
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Cycle counters and output monitors
+  // --------------------------------------------------------------------------
+
+  longint core_cycle = 0;
+  longint ref_cycle = 0;
+  bit     bus_busy = 1'b0;
+  bit     irq_seen = 1'b0;
+  longint last_result_chirp = -1;
+  longint presented = 0;
+  longint adc_cycle = 0;
+  longint hclk_cycle = 0;
+  bit     monitor_on = 1'b0;
+
+  always @(posedge clk_core) begin
+    core_cycle <= core_cycle + 1;
+  end
+
+  always @(posedge clk_ref) begin
+    ref_cycle <= ref_cycle + 1;
+  end
+
+  always @(posedge clk_adc) begin
+    adc_cycle <= adc_cycle + 1;
+  end
+
+  always @(posedge hclk) begin
+    hclk_cycle <= hclk_cycle + 1;
+  end
+
+  // Unknown outputs (meaningful in a four-state simulator only)
+  always @(negedge clk_core) begin
+    if (monitor_on && $isunknown({pm_stop_ack, chirp_start, chirp_fine, chirp_freq, chirp_phase,
+                                  hrdata, hreadyout, hresp, irq, scan_out})) begin
+      fail("unknown value on an output");
+    end
+    if (monitor_on && scan_out !== 16'h0000) begin
+      fail($sformatf("scan_out %h with scan_mode low", scan_out));
+    end
+  end
+
+  // Bus idle response
+  always @(negedge hclk) begin
+    if (monitor_on && !bus_busy && (hreadyout !== 1'b1 || hresp !== 1'b0)) begin
+      fail($sformatf("idle bus sees hreadyout %b hresp %b", hreadyout, hresp));
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Chirp control monitor
+  // --------------------------------------------------------------------------
+
+  chirp_t  chirps[$];
+  longint  chirp_count = 0;
+  longint  reset_release_ref = 0;
+  bit      first_chirp_pending = 1'b0;
+  bit      chirp_start_last = 1'b0;
+  logic [7:0]  applied_fine = '0;
+  logic [31:0] applied_frequency = '0;
+  logic [15:0] applied_phase = '0;
+
+  // Words posted with a result; applied at the end of the interval running then
+  bit          words_pending = 1'b0;
+  bit          words_unknown = 1'b0;
+  bit          words_old_or_new = 1'b0;
+  logic [8:0]  pending_step = '0;
+  logic [7:0]  pending_fine = '0;
+  logic [31:0] pending_frequency = '0;
+  logic [15:0] pending_phase = '0;
+
+  always @(negedge clk_ref) begin
+    if (monitor_on && rst_n) begin
+      if (chirp_start && chirp_start_last) begin
+        fail("chirp_start high for two cycles");
+      end
+      if (chirp_start) begin
+        chirp_seen();
+      end else if (chirp_fine !== applied_fine || chirp_freq !== applied_frequency
+                   || chirp_phase !== applied_phase) begin
+        fail($sformatf("chirp outputs changed without chirp_start: fine %h freq %h phase %h",
+                       chirp_fine, chirp_freq, chirp_phase));
+        applied_fine = chirp_fine;
+        applied_frequency = chirp_freq;
+        applied_phase = chirp_phase;
+      end
+      chirp_start_last = chirp_start;
+    end
+  end
+
+  function automatic void chirp_seen();
+    chirp_t record;
+    longint interval;
+    bit     same;
+    bit     new_words;
+
+    record.core_cycle = core_cycle;
+    record.ref_cycle = ref_cycle;
+    record.position = presented;
+    record.fine = chirp_fine;
+    record.frequency = chirp_freq;
+    record.phase = chirp_phase;
+    record.matched = 1'b0;
+
+    same = chirp_fine === applied_fine && chirp_freq === applied_frequency && chirp_phase === applied_phase;
+    new_words = chirp_fine === pending_fine && chirp_freq === pending_frequency && chirp_phase === pending_phase;
+    if (first_chirp_pending) begin
+      interval = ref_cycle - reset_release_ref;
+      if (interval < CHIRP_REF_CYCLES || interval > CHIRP_REF_CYCLES + 4) begin
+        fail($sformatf("first chirp_start %0d clk_ref cycles after reset release", interval));
+      end
+      if (chirp_fine !== 8'h00 || chirp_freq !== 32'h0 || chirp_phase !== 16'h0) begin
+        fail("chirp outputs not zero at the first chirp after reset");
+      end
+      first_chirp_pending = 1'b0;
+    end else begin
+      interval = ref_cycle - chirps[chirps.size() - 1].ref_cycle;
+      if (words_unknown) begin
+        note($sformatf("chirp %0d: words not known to the testbench, interval %0d", chirp_count, interval));
+      end else if (words_old_or_new) begin
+        if (!(same && interval == CHIRP_REF_CYCLES)
+            && !(words_pending && new_words && interval == CHIRP_REF_CYCLES + longint'($signed(pending_step)))) begin
+          fail($sformatf("chirp %0d after a reset holds neither the old nor the new words (interval %0d)",
+                         chirp_count, interval));
+        end
+      end else if (words_pending) begin
+        if (!new_words) begin
+          fail($sformatf("chirp %0d applied fine %h freq %h phase %h, expected %h %h %h", chirp_count,
+                         chirp_fine, chirp_freq, chirp_phase, pending_fine, pending_frequency, pending_phase));
+        end
+        if (interval != CHIRP_REF_CYCLES + longint'($signed(pending_step))) begin
+          fail($sformatf("chirp %0d interval %0d clk_ref cycles with step %0d", chirp_count, interval,
+                         $signed(pending_step)));
+        end
+      end else begin
+        if (!same) begin
+          fail($sformatf("chirp %0d changed its words with nothing posted", chirp_count));
+        end
+        if (interval != CHIRP_REF_CYCLES) begin
+          fail($sformatf("chirp %0d interval %0d clk_ref cycles", chirp_count, interval));
+        end
+      end
+    end
+    words_pending = 1'b0;
+    words_unknown = 1'b0;
+    words_old_or_new = 1'b0;
+    applied_fine = chirp_fine;
+    applied_frequency = chirp_freq;
+    applied_phase = chirp_phase;
+    chirps.push_back(record);
+    note($sformatf("chirp %0d starts at core cycle %0d, stream position %0d", chirp_count, core_cycle, presented));
+    chirp_count = chirp_count + 1;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Converter stream
+  // --------------------------------------------------------------------------
+
+  // Position counts every sample slot offered while the stream is on, so a
+  // deliberately missing sample still moves the stream on by one.
+  localparam int SAMPLE_LIMIT = 32768;
+
+  logic [48:0] case_samples [0:SAMPLE_LIMIT-1];
+  logic [47:0] tone_table [0:255];
+  longint      sample_total = 0;
+  bit          use_case_samples = 1'b0;
+  bit          stream_on = 1'b0;
+  bit          skip_next = 1'b0;
+
+  always @(posedge clk_adc) begin
+    #5;
+    if (stream_on && use_case_samples && presented >= sample_total) begin
+      stream_on = 1'b0;
+    end
+    if (stream_on) begin
+      if (skip_next) begin
+        adc_valid = 1'b0;
+        skip_next = 1'b0;
+      end else begin
+        if (use_case_samples) begin
+          {adc_i0, adc_q0, adc_i1, adc_q1} = case_samples[presented][47:0];
+        end else begin
+          {adc_i0, adc_q0, adc_i1, adc_q1} = tone_table[presented % 256];
+        end
+        adc_valid = 1'b1;
+      end
+      presented = presented + 1;
+    end else begin
+      adc_valid = 1'b0;
+    end
+  end
+
+  task automatic start_stream();
+    @(posedge clk_adc);
+    #1;
+    stream_on = 1'b1;
+    note("converter stream started");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // AHB-Lite master
+  // --------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic        write;
+    logic [11:0] address;
+    logic [31:0] wdata;
+    logic [2:0]  size;
+    logic [31:0] rdata;
+    logic        error;
+  } transfer_t;
+
+  localparam int TRANSFER_LIMIT = 64;
+
+  transfer_t transfers [0:TRANSFER_LIMIT-1];
+  int        transfer_count = 0;
+
+  task automatic bus_acquire();
+    while (bus_busy || !hclk_running) begin
+      #3;
+    end
+    bus_busy = 1'b1;
+  endtask
+
+  task automatic bus_release();
+    bus_busy = 1'b0;
+  endtask
+
+  task automatic drive_address(input int index);
+    if (index < transfer_count) begin
+      hsel = 1'b1;
+      htrans = 2'b10;
+      haddr = transfers[index].address;
+      hwrite = transfers[index].write;
+      hsize = transfers[index].size;
+      hburst = 3'(random_range(0, 1));
+      hprot = 4'(random_range(0, 15));
+    end else begin
+      hsel = 1'b0;
+      htrans = 2'b00;
+      haddr = 12'(random_next());
+      hwrite = 1'b0;
+      hsize = 3'd2;
+    end
+  endtask
+
+  // Runs transfers[0:transfer_count-1] back to back; the master keeps the
+  // next address phase on the bus through the first cycle of an ERROR.
+  task automatic bus_run();
+    int address_index;
+    int data_index;
+    int completed;
+    bit ready;
+    bit response;
+    bit error_wait;
+    logic [31:0] read_value;
+
+    address_index = 0;
+    data_index = -1;
+    completed = 0;
+    error_wait = 1'b0;
+    @(posedge hclk);
+    #1;
+    drive_address(address_index);
+    while (completed < transfer_count) begin
+      @(negedge hclk);
+      ready = hreadyout;
+      response = hresp;
+      read_value = hrdata;
+      @(posedge hclk);
+      #1;
+      if (!ready) begin
+        if (data_index < 0) begin
+          fail("hreadyout low with no transfer in its data phase");
+        end else if (!response) begin
+          fail($sformatf("wait state on %h without ERROR", transfers[data_index].address));
+        end else if (error_wait) begin
+          fail($sformatf("ERROR on %h longer than two cycles", transfers[data_index].address));
+        end
+        error_wait = 1'b1;
+        continue;
+      end
+      if (data_index >= 0) begin
+        transfers[data_index].rdata = read_value;
+        transfers[data_index].error = response;
+        if (response && !error_wait) begin
+          fail($sformatf("one-cycle ERROR on %h", transfers[data_index].address));
+        end
+        completed = completed + 1;
+      end else if (response) begin
+        fail("hresp high with no transfer in its data phase");
+      end
+      error_wait = 1'b0;
+      if (address_index < transfer_count) begin
+        data_index = address_index;
+        address_index = address_index + 1;
+        hwdata = transfers[data_index].wdata;
+      end else begin
+        data_index = -1;
+        hwdata = random_next();
+      end
+      drive_address(address_index);
+    end
+  endtask
+
+  function automatic void queue_transfer(input bit write, input logic [11:0] address,
+                                         input logic [31:0] wdata, input logic [2:0] size);
+    transfers[transfer_count] = '{write: write, address: address, wdata: wdata, size: size,
+                                  rdata: 32'h0, error: 1'b0};
+    transfer_count = transfer_count + 1;
+  endfunction
+
+  task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            input logic [2:0] size, output logic [31:0] rdata, output bit error);
+    bus_acquire();
+    transfer_count = 0;
+    queue_transfer(write, address, wdata, size);
+    bus_run();
+    rdata = transfers[0].rdata;
+    error = transfers[0].error;
+    bus_release();
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] rdata;
+    bit error;
+    reg_access(1'b1, address, data, 3'd2, rdata, error);
+    if (error) begin
+      fail($sformatf("write %h to %h got ERROR", data, address));
+    end
+  endtask
+
+  task automatic reg_write_locked(input logic [11:0] address, input logic [31:0] data, input bit expect_error);
+    logic [31:0] rdata;
+    bit error;
+    reg_access(1'b1, address, data, 3'd2, rdata, error);
+    if (error != expect_error) begin
+      fail($sformatf("write %h to %h: response %s, expected %s", data, address,
+                     error ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
+    end
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    reg_access(1'b0, address, 32'h0, 3'd2, data, error);
+    if (error) begin
+      fail($sformatf("read of %h got ERROR", address));
+    end
+  endtask
+
+  task automatic reg_check(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                           input string name);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s (%h) reads %h, expected %h under mask %h", name, address, data, expected, mask));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Configuration as written by the testbench
+  // --------------------------------------------------------------------------
+
+  logic [31:0]     static_values [0:STATIC_COUNT-1];
+  logic [15:0]     coefficient_values [0:31];
+  int              taps = 0;
+  bit              enabled = 1'b0;
+  tracker_config_t tracker_config;
+  tracker_state_t  tracker_state;
+  int              window_offset = 16;
+
+  function automatic void static_written(input logic [11:0] address, input logic [31:0] data);
+    for (int index = 0; index < STATIC_COUNT; index++) begin
+      if (static_address(index) == address) begin
+        static_values[index] = data & static_mask(index);
+      end
+    end
+    if (address >= REG_COEF && address < REG_COEF + 12'd128) begin
+      coefficient_values[(address - REG_COEF) >> 2] = data[15:0];
+    end
+    tracker_config.enable = static_values[4][0];
+    tracker_config.channel = static_values[4][1];
+    tracker_config.gain_timing = static_values[5][15:0];
+    tracker_config.gain_phase = static_values[6][15:0];
+    tracker_config.gain_integral = static_values[6][31:16];
+    tracker_config.target_range = static_values[7][23:0];
+    tracker_config.target_phase = static_values[8][15:0];
+    window_offset = static_values[0][6:0] > 113 ? 113 : int'(static_values[0][6:0]);
+  endfunction
+
+  function automatic void static_defaults();
+    logic [511:0] defaults;
+    for (int index = 0; index < STATIC_COUNT; index++) begin
+      static_values[index] = static_default(index);
+    end
+    defaults = csync_tables_pkg::default_coefficients(taps);
+    for (int index = 0; index < 32; index++) begin
+      coefficient_values[index] = index < taps ? defaults[16 * index +: 16] : 16'h0;
+    end
+    static_written(REG_WINDOW, 32'd16);
+  endfunction
+
+  task automatic config_write(input logic [11:0] address, input logic [31:0] data);
+    reg_write(address, data);
+    static_written(address, data);
+  endtask
+
+  // The decimator length follows from which default set the COEF registers hold
+  task automatic find_taps();
+    logic [31:0] data;
+    logic [511:0] read_set;
+    logic [511:0] defaults;
+    read_set = '0;
+    for (int index = 0; index < 32; index++) begin
+      reg_read(REG_COEF + 12'(4 * index), data);
+      read_set[16 * index +: 16] = data[15:0];
+    end
+    taps = 0;
+    for (int candidate = 16; candidate <= 32; candidate += 4) begin
+      defaults = csync_tables_pkg::default_coefficients(candidate);
+      if (read_set == defaults) begin
+        taps = candidate;
+      end
+    end
+    if (taps == 0) begin
+      fail("COEF registers after reset hold no default coefficient set");
+      taps = 24;
+    end else begin
+      note($sformatf("COEF reset values match the %0d-tap default set", taps));
+    end
+  endtask
+
+  task automatic check_static_registers(input string when_text);
+    for (int index = 0; index < STATIC_COUNT; index++) begin
+      reg_check(static_address(index), static_mask(index), static_values[index],
+                $sformatf("static register %0d %s", index, when_text));
+    end
+    for (int index = 0; index < taps; index++) begin
+      reg_check(REG_COEF + 12'(4 * index), 32'h0000_FFFF, {16'h0, coefficient_values[index]},
+                $sformatf("COEF[%0d] %s", index, when_text));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Reset and bring-up
+  // --------------------------------------------------------------------------
+
+
+  task automatic pulse_reset(input real length_ns);
+    rst_n = 1'b0;
+    applied_fine = '0;
+    applied_frequency = '0;
+    applied_phase = '0;
+    #(length_ns);
+    rst_n = 1'b1;
+    reset_release_ref = ref_cycle;
+    first_chirp_pending = 1'b1;
+    applied_fine = '0;
+    applied_frequency = '0;
+    applied_phase = '0;
+    words_pending = 1'b0;
+    words_unknown = 1'b0;
+    words_old_or_new = 1'b0;
+    enabled = 1'b0;
+  endtask
+
+  task automatic wait_core(input longint cycles);
+    longint target;
+    target = core_cycle + cycles;
+    while (core_cycle < target) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic wait_until_core(input longint cycle);
+    while (core_cycle < cycle) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic wait_hclk(input int cycles);
+    repeat (cycles) @(posedge hclk);
+  endtask
+
+  // Tone stream, default configuration plus the tracker settings given
+  task automatic configure_tone(input bit track, input logic [15:0] gain_timing,
+                                input logic [15:0] gain_phase, input logic [15:0] gain_integral);
+    logic [511:0] defaults;
+    defaults = csync_tables_pkg::default_coefficients(taps);
+    for (int index = 0; index < taps; index++) begin
+      config_write(REG_COEF + 12'(4 * index), {16'h0, defaults[16 * index +: 16]});
+    end
+    config_write(REG_BINS, 32'h00FF_0001);
+    config_write(REG_WINDOW, 32'd16);
+    config_write(REG_TRACK_KT, {16'h0, gain_timing});
+    config_write(REG_TRACK_KPI, {gain_integral, gain_phase});
+    config_write(REG_TARGET_RANGE, 32'((TONE_BIN0 << 15) - 3000));
+    config_write(REG_TARGET_PHASE, 32'h0000_4000);
+    config_write(REG_TRACK_CFG, {31'h0, track});
+  endtask
+
+  task automatic enable_core();
+    if (segments.size() == 0) begin
+      segments_start();
+    end
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    reg_write(REG_CTRL, CTRL_ENABLE);
+    enabled = 1'b1;
+    segment_restart(1'b1);
+  endtask
+
+  task automatic bring_up();
+    monitor_on = 1'b0;
+    #1;
+    pulse_reset(real'(random_range(150, 400)));
+    wait_hclk(4);
+    monitor_on = 1'b1;
+    reg_check(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    if (taps == 0) begin
+      find_taps();
+    end
+    static_defaults();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Expected results of a case
+  // --------------------------------------------------------------------------
+
+  expected_t expected_rows[$];
+
+  task automatic load_case(input string name);
+    string       path;
+    int          file;
+    string       line;
+    int          fields;
+    logic [31:0] values [0:9];
+    logic [167:0] wide;
+    expected_t   row;
+
+    path = {"tests/cases/", name, "/samples.hex"};
+    for (int index = 0; index < SAMPLE_LIMIT; index++) begin
+      case_samples[index] = {1'b1, 48'h0};
+    end
+    $readmemh(path, case_samples);
+    sample_total = 0;
+    while (sample_total < SAMPLE_LIMIT && case_samples[sample_total][48] == 1'b0) begin
+      sample_total = sample_total + 1;
+    end
+    if (sample_total == 0) begin
+      fail({"no samples in ", path});
+    end
+
+    path = {"tests/cases/", name, "/expected.hex"};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail({"cannot open ", path});
+    end else begin
+      while (!$feof(file)) begin
+        line = "";
+        if ($fgets(line, file) == 0) begin
+          break;
+        end
+        if (line.len() < 2 || line.substr(0, 0) == "#" || line.substr(0, 0) == "/") begin
+          continue;
+        end
+        fields = 0;
+        for (int index = 0; index < line.len(); index++) begin
+          if (line[index] == " " || line[index] == "\t") begin
+            fields = fields + 1;
+          end
+        end
+        if (fields == 0 && $sscanf(line, "%h", wide) == 1) begin
+          expected_rows.push_back(expected_t'(wide));
+        end else if ($sscanf(line, "%h %h %h %h %h %h %h %h %h %h", values[0], values[1], values[2], values[3],
+                             values[4], values[5], values[6], values[7], values[8], values[9]) == 10) begin
+          row = {values[0], values[1][7:0], values[2][15:0], values[3][15:0], values[4][15:0],
+                 values[5][15:0], values[6][15:0], values[7][15:0], values[8][15:0], values[9][15:0]};
+          expected_rows.push_back(row);
+        end else begin
+          fail({"unreadable line in ", path, ": ", line});
+        end
+      end
+      $fclose(file);
+    end
+    note($sformatf("case %s: %0d samples, %0d expected rows", name, sample_total, expected_rows.size()));
+  endtask
+
+  task automatic configure_case(input string name);
+    string       path;
+    logic [31:0] words [0:1023];
+    int          index;
+
+    path = {"tests/cases/", name, "/config.hex"};
+    for (index = 0; index < 1024; index++) begin
+      words[index] = 32'hFFFF_FFFF;
+    end
+    $readmemh(path, words);
+    index = 0;
+    while (index < 1022 && words[index] != 32'hFFFF_FFFF) begin
+      if (words[index][11:0] == REG_CTRL) begin
+        if (words[index + 1][0]) begin
+          enabled = 1'b1;
+        end
+        reg_write(words[index][11:0], words[index + 1]);
+      end else begin
+        config_write(words[index][11:0], words[index + 1]);
+      end
+      index += 2;
+    end
+    note($sformatf("case %s: %0d configuration writes", name, index / 2));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Result collection and checks
+  // --------------------------------------------------------------------------
+
+  result_t results[$];
+  bit      results_on = 1'b0;
+  bit      check_case_values = 1'b0;
+  bit      allow_dropped = 1'b0;
+  bit      allow_overrun = 1'b0;
+  longint  last_irq_cycle = 0;
+
+  // Run segment: results in one segment share the offset between stream
+  // position and reported sample index, and consecutive sequence numbers.
+  bit          segment_first = 1'b1;
+  bit          doppler_first = 1'b1;
+  logic [15:0] previous_phase0 = '0;
+  logic [15:0] previous_phase1 = '0;
+  logic [15:0] previous_sequence = '0;
+  logic [15:0] previous_missed = '0;
+  logic [15:0] previous_overrun = '0;
+  longint      previous_post_cycle = 0;
+  longint      miss_cycles[$];
+
+  // Tone reference, learnt from the first result
+  bit          tone_known = 1'b0;
+  logic [15:0] tone_base0 = '0;
+  logic [15:0] tone_base1 = '0;
+  int          tone_magnitude0 = 0;
+  int          tone_magnitude1 = 0;
+
+  // Enable rising, core reset or power-on: the doppler and tracker restart
+  function automatic void segment_restart(input bit core_restart);
+    segment_first = 1'b1;
+    if (core_restart) begin
+      doppler_first = 1'b1;
+      tracker_state = '0;
+      tracker_state.integral_known = 1'b1;
+    end
+  endfunction
+
+  // A stop or reset moves the stream against the reported sample index by
+  // an amount the testbench can only bound. Each one opens a segment; a
+  // result belongs to the segment in which its chirp started, and the first
+  // result of a segment learns the segment's offset from the tone phases.
+  typedef struct packed {
+    longint start_cycle;
+    logic   restart;
+    logic   absolute;
+    longint jump;
+    int     below;
+    int     above;
+    logic   learned;
+    longint offset;
+  } segment_t;
+
+  segment_t segments[$];
+  int       last_segment = 0;
+
+  function automatic void segments_start();
+    segments.delete();
+    segments.push_back('{start_cycle: 0, restart: 1'b1, absolute: 1'b1, jump: 0, below: 0, above: 0,
+                         learned: 1'b1, offset: 0});
+    last_segment = 0;
+  endfunction
+
+  function automatic void mark_boundary(input bit core_restart, input bit absolute, input longint jump,
+                                        input int below, input int above);
+    segments.push_back('{start_cycle: core_cycle, restart: core_restart, absolute: absolute, jump: jump,
+                         below: below, above: above, learned: 1'b0, offset: 0});
+  endfunction
+
+  // A chirp the test abandons on purpose, counted when the core sees it
+  function automatic void expect_miss(input longint cycle);
+    miss_cycles.push_back(cycle);
+  endfunction
+
+  function automatic int segment_of(input longint cycle);
+    for (int index = segments.size() - 1; index >= 0; index--) begin
+      if (segments[index].start_cycle <= cycle) begin
+        return index;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Range of offsets a segment allows, chained back to the last one learnt
+  function automatic void segment_range(input int index, output longint low, output longint high);
+    int base;
+    base = index;
+    while (base > 0 && !segments[base].learned && !segments[base].absolute) begin
+      base--;
+    end
+    if (segments[base].learned) begin
+      low = segments[base].offset;
+      high = segments[base].offset;
+    end else begin
+      low = segments[base].jump - segments[base].below;
+      high = segments[base].jump + segments[base].above;
+    end
+    for (int step = base + 1; step <= index; step++) begin
+      low = low + segments[step].jump - segments[step].below;
+      high = high + segments[step].jump + segments[step].above;
+    end
+  endfunction
+
+  function automatic int phase_distance(input logic [15:0] measured, input logic [15:0] expected);
+    logic [15:0] difference;
+    difference = measured - expected;
+    return $signed(difference) < 0 ? -int'($signed(difference)) : int'($signed(difference));
+  endfunction
+
+  localparam int PHASE_TOLERANCE = 160;
+
+  // Chirp whose first sample is the result's; the first sample popped after
+  // the event was offered two to five slots before the chirp_start sample.
+  function automatic int find_chirp(input longint position);
+    for (int index = chirps.size() - 1; index >= 0; index--) begin
+      if (position >= chirps[index].position - 6 && position <= chirps[index].position + 2) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void check_tone(input result_t result, input longint position, input logic [15:0] nco_phase);
+    logic [15:0] expected0;
+    logic [15:0] expected1;
+    int          magnitude0;
+    int          magnitude1;
+
+    magnitude0 = int'(result.channel0.magnitude);
+    magnitude1 = int'(result.channel1.magnitude);
+    if (result.channel0.bin != 9'(TONE_BIN0) || result.channel1.bin != 9'(TONE_BIN1)) begin
+      fail($sformatf("tone bins %0d %0d, expected %0d %0d", result.channel0.bin, result.channel1.bin,
+                     TONE_BIN0, TONE_BIN1));
+    end
+    if ($signed(result.channel0.fraction) > 512 || $signed(result.channel0.fraction) < -512
+        || $signed(result.channel1.fraction) > 512 || $signed(result.channel1.fraction) < -512) begin
+      fail($sformatf("tone fractions %0d %0d not near zero", $signed(result.channel0.fraction),
+                     $signed(result.channel1.fraction)));
+    end
+    if (!tone_known) begin
+      tone_base0 = result.channel0.phase - 16'(TONE_STEP0 * position) + nco_phase;
+      tone_base1 = result.channel1.phase - 16'(TONE_STEP1 * position) + nco_phase;
+      tone_magnitude0 = magnitude0;
+      tone_magnitude1 = magnitude1;
+      tone_known = 1'b1;
+      if (magnitude0 < 1000 || magnitude1 < 800) begin
+        fail($sformatf("tone magnitudes %0d %0d too small", magnitude0, magnitude1));
+      end
+      return;
+    end
+    expected0 = tone_base0 + 16'(TONE_STEP0 * position) - nco_phase;
+    expected1 = tone_base1 + 16'(TONE_STEP1 * position) - nco_phase;
+    if (phase_distance(result.channel0.phase, expected0) > PHASE_TOLERANCE
+        || phase_distance(result.channel1.phase, expected1) > PHASE_TOLERANCE) begin
+      fail($sformatf("tone phases %h %h, expected %h %h for stream position %0d (lost or repeated samples)",
+                     result.channel0.phase, result.channel1.phase, expected0, expected1, position));
+    end
+    if (magnitude0 * 100 < tone_magnitude0 * 97 || magnitude0 * 100 > tone_magnitude0 * 103
+        || magnitude1 * 100 < tone_magnitude1 * 97 || magnitude1 * 100 > tone_magnitude1 * 103) begin
+      fail($sformatf("tone magnitudes %0d %0d, first result %0d %0d", magnitude0, magnitude1,
+                     tone_magnitude0, tone_magnitude1));
+    end
+  endfunction
+
+  function automatic bit tone_fits(input result_t result, input longint position, input logic [15:0] nco_phase);
+    return phase_distance(result.channel0.phase, tone_base0 + 16'(TONE_STEP0 * position) - nco_phase) <= PHASE_TOLERANCE
+           && phase_distance(result.channel1.phase, tone_base1 + 16'(TONE_STEP1 * position) - nco_phase) <= PHASE_TOLERANCE;
+  endfunction
+
+  // The chirp and stream position whose tone phases the result shows, within
+  // the offsets that the chirp's segment allows
+  function automatic void locate_tone(input result_t result, output int chirp_index, output longint position);
+    int     found;
+    int     segment;
+    longint low;
+    longint high;
+    longint offset;
+    found = 0;
+    chirp_index = -1;
+    position = longint'(result.sample_index);
+    for (int index = 0; index < chirps.size(); index++) begin
+      if (chirps[index].matched) begin
+        continue;
+      end
+      segment = segment_of(chirps[index].core_cycle);
+      segment_range(segment, low, high);
+      for (longint candidate = chirps[index].position - 6; candidate <= chirps[index].position + 2; candidate++) begin
+        offset = candidate - longint'(result.sample_index);
+        if (offset >= low && offset <= high && tone_fits(result, candidate, chirps[index].phase)) begin
+          found = found + 1;
+          chirp_index = index;
+          position = candidate;
+        end
+      end
+    end
+    if (found != 1) begin
+      fail($sformatf("%0d chirps fit the tone phases %h %h of sample %0d within their segments' offsets (lost or repeated samples)",
+                     found, result.channel0.phase, result.channel1.phase, result.sample_index));
+      chirp_index = -1;
+      return;
+    end
+    segment = segment_of(chirps[chirp_index].core_cycle);
+    if (!segments[segment].learned) begin
+      segment_range(segment, low, high);
+      segments[segment].learned = 1'b1;
+      segments[segment].offset = position - longint'(result.sample_index);
+      note($sformatf("segment %0d: stream offset %0d (allowed %0d..%0d)", segment, segments[segment].offset, low, high));
+    end
+  endfunction
+
+  function automatic bit check_case(input result_t result);
+    foreach (expected_rows[index]) begin
+      if (expected_rows[index].sample_index == result.sample_index
+          && expected_rows[index].offset == {4'h0, result.offset}) begin
+        if (expected_rows[index].bin0 != {7'h0, result.channel0.bin}
+            || expected_rows[index].fraction0 != result.channel0.fraction
+            || expected_rows[index].magnitude0 != result.channel0.magnitude
+            || expected_rows[index].phase0 != result.channel0.phase
+            || expected_rows[index].bin1 != {7'h0, result.channel1.bin}
+            || expected_rows[index].fraction1 != result.channel1.fraction
+            || expected_rows[index].magnitude1 != result.channel1.magnitude
+            || expected_rows[index].phase1 != result.channel1.phase) begin
+          fail($sformatf("sample %0d offset %0d: got %h %h %h %h / %h %h %h %h, expected %h %h %h %h / %h %h %h %h",
+                         result.sample_index, result.offset,
+                         result.channel0.bin, result.channel0.fraction, result.channel0.magnitude,
+                         result.channel0.phase, result.channel1.bin, result.channel1.fraction,
+                         result.channel1.magnitude, result.channel1.phase,
+                         expected_rows[index].bin0, expected_rows[index].fraction0,
+                         expected_rows[index].magnitude0, expected_rows[index].phase0,
+                         expected_rows[index].bin1, expected_rows[index].fraction1,
+                         expected_rows[index].magnitude1, expected_rows[index].phase1));
+        end
+        return 1'b1;
+      end
+    end
+    fail($sformatf("no expected row for sample %0d offset %0d", result.sample_index, result.offset));
+    return 1'b0;
+  endfunction
+
+  function automatic void check_tracker(input result_t result, input bit state_known);
+    tracker_update_t update;
+    channel_result_t chosen;
+    logic [8:0]      step;
+
+    if (!tracker_config.enable) begin
+      if (result.timing != 24'h0 || result.step != 9'h0 || result.fine != 8'h0 || result.frequency != 32'h0
+          || result.phase != 32'h0) begin
+        fail($sformatf("tracker results %h %h %h %h %h with tracking off", result.timing, result.step,
+                       result.fine, result.frequency, result.phase));
+      end
+      return;
+    end
+
+    chosen = tracker_config.channel ? result.channel1 : result.channel0;
+    if (state_known) begin
+      update = tracker_step(tracker_config, tracker_state, chosen.bin, chosen.fraction, chosen.phase);
+      if (result.timing != update.timing || result.step != update.step || result.fine != update.fine) begin
+        fail($sformatf("tracker timing %h step %h fine %h, expected %h %h %h", result.timing, result.step,
+                       result.fine, update.timing, update.step, update.fine));
+      end
+      if (tracker_state.integral_known
+          && (result.frequency != update.frequency || result.phase != update.phase)) begin
+        fail($sformatf("tracker frequency %h phase %h, expected %h %h", result.frequency, result.phase,
+                       update.frequency, update.phase));
+      end
+      tracker_state.integral = update.integral;
+    end else begin
+      tracker_state.integral_known = tracker_config.gain_integral == 16'h0;
+      tracker_state.integral = '0;
+    end
+    tracker_state.timing = result.timing;
+    tracker_state.phase = result.phase;
+
+    // The words reach chirp control with the result
+    step = result.step;
+    words_pending = 1'b1;
+    pending_step = step;
+    pending_fine = result.fine;
+    pending_frequency = result.frequency;
+    pending_phase = result.phase[31:16];
+  endfunction
+
+  task automatic read_result(output result_t result);
+    bus_acquire();
+    transfer_count = 0;
+    queue_transfer(1'b0, REG_RES_SEQ, 32'h0, 3'd2);
+    queue_transfer(1'b0, REG_RES_LATENCY, 32'h0, 3'd2);
+    queue_transfer(1'b0, REG_RES_SAMPLE, 32'h0, 3'd2);
+    queue_transfer(1'b0, REG_RES_DROPPED, 32'h0, 3'd2);
+    queue_transfer(1'b0, REG_CH0_RANGE, 32'h0, 3'd2);
+    queue_transfer(1'b0, REG_CH0_PHASE, 32'h0, 3'd2);
+    queue_transfer(1'b0, REG_CH0_DOPPLER, 32'h0, 3'd2);
+    queue_transfer(1'b0, REG_CH1_RANGE, 32'h0, 3'd2);
+    queue_transfer(1'b0, REG_CH1_PHASE, 32'h0, 3'd2);
+    queue_transfer(1'b0, REG_CH1_DOPPLER, 32'h0, 3'd2);
+    queue_transfer(1'b0, REG_TRK_TIMING, 32'h0, 3'd2);
+    queue_transfer(1'b0, REG_TRK_STEP, 32'h0, 3'd2);
+    queue_transfer(1'b0, REG_TRK_FREQ, 32'h0, 3'd2);
+    queue_transfer(1'b0, REG_TRK_PHASE, 32'h0, 3'd2);
+    queue_transfer(1'b0, REG_STATUS, 32'h0, 3'd2);
+    queue_transfer(1'b0, REG_IRQ_STATUS, 32'h0, 3'd2);
+    queue_transfer(1'b1, REG_IRQ_STATUS, 32'h0, 3'd2);
+    queue_transfer(1'b0, REG_IRQ_STATUS, 32'h0, 3'd2);
+    queue_transfer(1'b1, REG_IRQ_STATUS, 32'h1, 3'd2);
+    queue_transfer(1'b0, REG_IRQ_STATUS, 32'h0, 3'd2);
+    bus_run();
+    for (int index = 0; index < transfer_count; index++) begin
+      if (transfers[index].error) begin
+        fail($sformatf("result access to %h got ERROR", transfers[index].address));
+      end
+    end
+    result.sequence_number = transfers[0].rdata[15:0];
+    result.missed = transfers[0].rdata[31:16];
+    result.latency = transfers[1].rdata[15:0];
+    result.offset = transfers[1].rdata[19:16];
+    result.sample_index = transfers[2].rdata;
+    result.dropped = transfers[3].rdata[15:0];
+    result.overrun = transfers[3].rdata[31:16];
+    result.channel0.bin = transfers[4].rdata[8:0];
+    result.channel0.fraction = transfers[4].rdata[31:16];
+    result.channel0.magnitude = transfers[5].rdata[15:0];
+    result.channel0.phase = transfers[5].rdata[31:16];
+    result.channel0.doppler = transfers[6].rdata[15:0];
+    result.channel1.bin = transfers[7].rdata[8:0];
+    result.channel1.fraction = transfers[7].rdata[31:16];
+    result.channel1.magnitude = transfers[8].rdata[15:0];
+    result.channel1.phase = transfers[8].rdata[31:16];
+    result.channel1.doppler = transfers[9].rdata[15:0];
+    result.timing = transfers[10].rdata[23:0];
+    result.step = transfers[11].rdata[8:0];
+    result.fine = transfers[11].rdata[23:16];
+    result.frequency = transfers[12].rdata;
+    result.phase = transfers[13].rdata;
+    result.status = transfers[14].rdata;
+    result.arrival_cycle = last_irq_cycle;
+    if (transfers[1].rdata[31:20] != 12'h0 || transfers[4].rdata[15:9] != 7'h0 || transfers[7].rdata[15:9] != 7'h0
+        || transfers[6].rdata[31:16] != 16'h0 || transfers[9].rdata[31:16] != 16'h0
+        || transfers[10].rdata[31:24] != 8'h0 || transfers[11].rdata[15:9] != 7'h0
+        || transfers[11].rdata[31:24] != 8'h0) begin
+      fail("unused result register bits read nonzero");
+    end
+    if (!transfers[14].rdata[STATUS_RESULT_VALID]) begin
+      fail("STATUS.RESULT_VALID low after a result");
+    end
+    if (transfers[15].rdata[0] !== 1'b1 || transfers[17].rdata[0] !== 1'b1) begin
+      fail("IRQ_STATUS.RESULT not set, or cleared by writing 0");
+    end
+    if (transfers[19].rdata[0] !== 1'b0) begin
+      fail("IRQ_STATUS.RESULT not cleared by writing 1");
+    end
+    bus_release();
+  endtask
+
+  function automatic void check_result(input result_t result);
+    longint      position;
+    int          chirp_index;
+    logic [15:0] nco_phase;
+    bit          sequence_follows;
+    bit          overrun_grew;
+    int          segment;
+    longint      post_cycle;
+    int          misses;
+
+    note($sformatf("result seq %0d missed %0d latency %0d d %0d sample %0d dropped %0d overrun %0d ch0 %0d %0d %0d %h %h ch1 %0d %0d %0d %h %h",
+                   result.sequence_number, result.missed, result.latency, result.offset, result.sample_index,
+                   result.dropped, result.overrun, result.channel0.bin, $signed(result.channel0.fraction),
+                   result.channel0.magnitude, result.channel0.phase, result.channel0.doppler,
+                   result.channel1.bin, $signed(result.channel1.fraction), result.channel1.magnitude,
+                   result.channel1.phase, result.channel1.doppler));
+
+    // Chirp of the first sample, and its segment
+    if (check_case_values || !tone_known) begin
+      position = longint'(result.sample_index);
+      chirp_index = find_chirp(position);
+      if (chirp_index >= 0 && segment_of(chirps[chirp_index].core_cycle) != 0) begin
+        fail("first result comes after a stop or reset");
+      end
+    end else begin
+      locate_tone(result, chirp_index, position);
+    end
+    segment = chirp_index >= 0 ? segment_of(chirps[chirp_index].core_cycle) : last_segment;
+    if (segment < last_segment) begin
+      fail($sformatf("result of segment %0d after one of segment %0d", segment, last_segment));
+    end
+    for (int index = last_segment + 1; index <= segment; index++) begin
+      if (segments[index].restart) begin
+        segment_restart(1'b1);
+      end
+    end
+    if (segment != last_segment) begin
+      note($sformatf("first result of segment %0d", segment));
+    end
+    last_segment = segment;
+
+    // Counters and latency
+    sequence_follows = !segment_first && result.sequence_number == previous_sequence + 16'd1;
+    overrun_grew = !segment_first && result.overrun != previous_overrun;
+    if (!segment_first && !sequence_follows) begin
+      if (!allow_overrun || !overrun_grew) begin
+        fail($sformatf("sequence %0d after %0d", result.sequence_number, previous_sequence));
+      end
+    end
+    if (result.dropped != 16'h0 && !allow_dropped) begin
+      fail($sformatf("%0d stale entries dropped", result.dropped));
+    end
+    if (result.overrun != 16'h0 && !allow_overrun) begin
+      fail($sformatf("%0d results overrun", result.overrun));
+    end
+    if (result.latency <= 16'(TRANSFORM_CYCLES) || result.latency >= 16'(LATENCY_LIMIT)) begin
+      fail($sformatf("update latency %0d outside %0d..%0d", result.latency, TRANSFORM_CYCLES, LATENCY_LIMIT));
+    end
+    if (longint'(result.latency) > figure_update_cycles) begin
+      figure_update_cycles = longint'(result.latency);
+    end
+    if (result.offset > 4'd9) begin
+      fail($sformatf("offset d %0d above 9", result.offset));
+    end
+
+    // Doppler against the previous estimate
+    if (doppler_first) begin
+      if (result.channel0.doppler != 16'h0 || result.channel1.doppler != 16'h0) begin
+        fail($sformatf("doppler %h %h on the first estimate", result.channel0.doppler, result.channel1.doppler));
+      end
+    end else if (sequence_follows) begin
+      if (result.channel0.doppler != 16'(result.channel0.phase - previous_phase0)
+          || result.channel1.doppler != 16'(result.channel1.phase - previous_phase1)) begin
+        fail($sformatf("doppler %h %h, expected %h %h", result.channel0.doppler, result.channel1.doppler,
+                       16'(result.channel0.phase - previous_phase0), 16'(result.channel1.phase - previous_phase1)));
+      end
+    end
+
+    nco_phase = '0;
+    post_cycle = 0;
+    if (chirp_index < 0) begin
+      fail($sformatf("result at stream position %0d belongs to no chirp start", position));
+    end else begin
+      if (chirps[chirp_index].matched) begin
+        fail($sformatf("second result for chirp %0d", chirp_index));
+      end
+      chirps[chirp_index].matched = 1'b1;
+      nco_phase = chirps[chirp_index].phase;
+      last_result_chirp = chirp_index;
+      post_cycle = chirps[chirp_index].core_cycle + longint'(real'(4 * window_offset + 2048) * adc_period / core_period)
+                   + longint'(result.latency);
+    end
+
+    // Missed chirps counted between the two posts
+    misses = 0;
+    foreach (miss_cycles[index]) begin
+      if (miss_cycles[index] >= previous_post_cycle && miss_cycles[index] < post_cycle) begin
+        misses = misses + 1;
+      end
+    end
+    if (!segment_first && post_cycle > 0 && result.missed != previous_missed + 16'(misses)) begin
+      fail($sformatf("missed count %0d, expected %0d", result.missed, previous_missed + 16'(misses)));
+    end
+
+    // Estimates
+    if (check_case_values) begin
+      void'(check_case(result));
+    end else begin
+      check_tone(result, position, nco_phase);
+    end
+    check_tracker(result, sequence_follows || segment_first);
+
+    if (overrun_grew) begin
+      words_unknown = 1'b1;
+    end
+    previous_phase0 = result.channel0.phase;
+    previous_phase1 = result.channel1.phase;
+    previous_sequence = result.sequence_number;
+    previous_missed = result.missed;
+    previous_overrun = result.overrun;
+    doppler_first = 1'b0;
+    segment_first = 1'b0;
+    previous_post_cycle = post_cycle;
+  endfunction
+
+  always @(negedge hclk) begin
+    if (irq && !irq_seen) begin
+      last_irq_cycle = core_cycle;
+    end
+    irq_seen = irq;
+  end
+
+  task automatic result_loop();
+    result_t result;
+    forever begin
+      wait (results_on && irq === 1'b1);
+      read_result(result);
+      result.arrival_cycle = last_irq_cycle;
+      results.push_back(result);
+      check_result(result);
+      wait_hclk(2);
+      if (irq !== 1'b0) begin
+        fail("irq still high after IRQ_STATUS was cleared");
+        wait (irq === 1'b0);
+      end
+    end
+  endtask
+
+  task automatic wait_results(input int count, input longint timeout_cycles);
+    longint deadline;
+    deadline = core_cycle + timeout_cycles;
+    while (results.size() < count && core_cycle < deadline) begin
+      @(posedge clk_core);
+    end
+    if (results.size() < count) begin
+      fail($sformatf("only %0d of %0d results within %0d core cycles", results.size(), count, timeout_cycles));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Clock stops and the power manager
+  // --------------------------------------------------------------------------
+
+  int adc_stop_count = 0;
+  int hclk_stop_count = 0;
+  int core_stop_count = 0;
+
+  task automatic stop_adc(input real length_ns);
+    note($sformatf("clk_adc stops for %0.1f ns", length_ns));
+    adc_running = 1'b0;
+    #(length_ns);
+    adc_running = 1'b1;
+    adc_stop_count = adc_stop_count + 1;
+  endtask
+
+  task automatic stop_hclk(input real length_ns);
+    bus_acquire();
+    hclk_running = 1'b0;
+    #(length_ns);
+    hclk_running = 1'b1;
+    hclk_stop_count = hclk_stop_count + 1;
+    bus_release();
+  endtask
+
+  longint stop_request_cycle = 0;
+  longint restart_cycle = 0;
+
+  task automatic core_stop_request(input longint timeout_cycles);
+    longint deadline;
+    longint position_before;
+    #(real'(random_range(0, 1333)) / 100.0);
+    pm_stop_req = 1'b1;
+    stop_request_cycle = core_cycle;
+    deadline = core_cycle + timeout_cycles;
+    while (pm_stop_ack !== 1'b1 && core_cycle < deadline) begin
+      @(posedge clk_core);
+    end
+    if (pm_stop_ack !== 1'b1) begin
+      fail($sformatf("pm_stop_ack not raised within %0d core cycles", timeout_cycles));
+    end else begin
+      note($sformatf("core stopped %0d cycles after the request", core_cycle - stop_request_cycle));
+    end
+  endtask
+
+  task automatic core_stop_release();
+    longint deadline;
+    #(real'(random_range(0, 1333)) / 100.0);
+    pm_stop_req = 1'b0;
+    deadline = core_cycle + 20;
+    while (pm_stop_ack !== 1'b0 && core_cycle < deadline) begin
+      @(posedge clk_core);
+    end
+    if (pm_stop_ack !== 1'b0) begin
+      fail("pm_stop_ack still high 20 core cycles after the request fell");
+    end
+    restart_cycle = core_cycle;
+    core_stop_count = core_stop_count + 1;
+  endtask
+
+  // pm_stop_ack only moves on the handshake, behind a two-flop synchronizer
+  int request_low_cycles = 100;
+  always @(negedge clk_core) begin
+    request_low_cycles = pm_stop_req ? 0 : request_low_cycles + 1;
+    if (monitor_on && rst_n && pm_stop_ack && request_low_cycles > 6) begin
+      fail("pm_stop_ack high without a request");
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Shared steps
+  // --------------------------------------------------------------------------
+
+  // Expected chirp start, from the last one seen
+  function automatic longint next_chirp_cycle(input int ahead);
+    real core_per_chirp;
+    core_per_chirp = real'(CHIRP_REF_CYCLES) * ref_period / core_period;
+    return chirps[chirps.size() - 1].core_cycle + longint'(real'(ahead) * core_per_chirp);
+  endfunction
+
+  function automatic longint chirp_core_cycles();
+    return longint'(real'(CHIRP_REF_CYCLES) * ref_period / core_period);
+  endfunction
+
+  task automatic wait_chirps(input longint count);
+    longint deadline;
+    deadline = core_cycle + (count - chirp_count + 1) * chirp_core_cycles() + 1000;
+    while (chirp_count < count && core_cycle < deadline) begin
+      @(posedge clk_core);
+    end
+    if (chirp_count < count) begin
+      fail($sformatf("chirp %0d did not start", count));
+    end
+  endtask
+
+  // Window of samples of the chirp just started, in core cycles from its start
+  function automatic longint window_cycles();
+    return longint'(real'((window_offset + WINDOW_LENGTH) * 4 + taps) * adc_period / core_period) + 60;
+  endfunction
+
+  // Tone bring-up: reset, default configuration, enable, stream after 1 us
+  task automatic tone_start(input bit track);
+    for (int index = 0; index < 256; index++) begin
+      tone_table[index] = tone_sample(index);
+    end
+    bring_up();
+    if (track) begin
+      configure_tone(1'b1, 16'd2000, 16'd64, 16'd4);
+    end else begin
+      configure_tone(1'b0, 16'd0, 16'd0, 16'd0);
+    end
+    check_static_registers("after configuration");
+    enable_core();
+    results_on = 1'b1;
+    #1000;
+    start_stream();
+  endtask
+
+  task automatic final_checks();
+    results_on = 1'b0;
+    while (bus_busy) begin
+      #10;
+    end
+    check_static_registers("at the end");
+    reg_check(REG_CTRL, 32'h7, enabled ? CTRL_ENABLE : 32'h0, "CTRL at the end");
+    reg_check(REG_IRQ_ENABLE, 32'h1, 32'h1, "IRQ_ENABLE at the end");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: workload and full-scale cases
+  // --------------------------------------------------------------------------
+
+  // The case vectors rest on fixed timing: rst_n rises at 1,000 ns, clk_ref
+  // rises at 12.5 + 25k ns, clk_adc at 7 + 40k ns, and line 0 of the samples
+  // is captured at the clk_adc edge at 96,007 ns.
+  localparam real CASE_RESET_NS  = 1000.0;
+  localparam real CASE_STREAM_NS = 95970.0;
+
+  task automatic test_workload(input int chirp_limit);
+    longint eligible;
+    longint matched;
+    longint last_due;
+
+    load_case(case_name);
+    check_case_values = 1'b1;
+    use_case_samples = 1'b1;
+    pulse_reset(CASE_RESET_NS);
+    wait_hclk(4);
+    monitor_on = 1'b1;
+    reg_check(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    find_taps();
+    static_defaults();
+    configure_case(case_name);
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    reg_write(REG_CTRL, CTRL_ENABLE);
+    enabled = 1'b1;
+    segments_start();
+    segment_restart(1'b1);
+    results_on = 1'b1;
+    if ($realtime > CASE_STREAM_NS - 5000.0) begin
+      fail("configuration not done 5 us before the stream starts");
+    end
+    #(CASE_STREAM_NS - $realtime);
+    stream_on = 1'b1;
+    note("converter stream started");
+
+    // Results are due for the first chirps whose windows lie inside the stream
+    wait_chirps(chirp_limit);
+    last_due = chirps[chirp_limit - 1].core_cycle + window_cycles() + LATENCY_LIMIT + 200;
+    while (core_cycle < last_due && !chirps[chirp_limit - 1].matched) begin
+      @(posedge clk_core);
+    end
+    while (bus_busy) begin
+      #10;
+    end
+
+    eligible = 0;
+    matched = 0;
+    for (int index = 0; index < chirp_limit; index++) begin
+      if (chirps[index].position >= 8
+          && chirps[index].position + (window_offset + WINDOW_LENGTH) * 4 + taps + 8 <= sample_total) begin
+        eligible = eligible + 1;
+        if (chirps[index].matched) begin
+          matched = matched + 1;
+        end else begin
+          fail($sformatf("chirp %0d gave no result", index));
+        end
+      end
+    end
+    figure_missed_chirps = eligible - matched;
+    note($sformatf("%0d chirps inside the stream, %0d with results", eligible, matched));
+    if (eligible == 0) begin
+      fail("no chirp of the case lies inside its stream");
+    end
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: clock stop and restart
+  // --------------------------------------------------------------------------
+
+  longint adc_restart_chirp = -1;
+
+  // Converter clock stops in the gaps between windows, and one that ends
+  // eight converter cycles before a chirp start, whose result must come
+  task automatic adc_stopper(input int chirp_limit);
+    longint gap_start;
+    longint gap_length;
+    longint stop_at;
+    real    length_ns;
+    longint restart_at;
+
+    for (int chirp = 1; chirp <= chirp_limit; chirp++) begin
+      wait_chirps(chirp);
+      gap_start = chirps[chirps.size() - 1].core_cycle + window_cycles() + 100;
+      gap_length = next_chirp_cycle(1) - 60 - gap_start;
+      for (int stop = 0; stop < 3; stop++) begin
+        stop_at = gap_start + longint'(random_range(0, 100)) + longint'(stop) * gap_length / 4;
+        wait_until_core(stop_at);
+        stop_adc(real'(random_range(20, 600)) + real'(random_range(0, 99)) / 10.0);
+      end
+      if (chirp == 2) begin
+        length_ns = real'(random_range(200, 500)) + real'(random_range(0, 99)) / 10.0;
+        restart_at = next_chirp_cycle(1) - longint'(8.0 * adc_period / core_period);
+        wait_until_core(restart_at - longint'(length_ns / core_period));
+        adc_restart_chirp = chirp_count;
+        stop_adc(length_ns);
+      end
+    end
+  endtask
+
+  task automatic hclk_stopper(input int count, input longint spacing_cycles);
+    for (int stop = 0; stop < count; stop++) begin
+      wait_core(spacing_cycles + longint'(random_range(0, 400)));
+      stop_hclk(real'(random_range(30, 2000)) + real'(random_range(0, 99)) / 10.0);
+    end
+  endtask
+
+  // Core stop: the offset jumps by the slots offered from the request until
+  // the receive side accepts again, less any popped during the drain
+  longint stop_position = 0;
+
+  task automatic core_stop_cycle(input longint hold_cycles);
+    stop_position = presented;
+    core_stop_request(12000);
+    wait_core(hold_cycles);
+    core_stop_release();
+    mark_boundary(1'b0, 1'b0, presented - stop_position, 4, 12);
+  endtask
+
+  task automatic resume_figures(input int result_count, input longint restart);
+    longint first_chirp;
+    longint from_chirp;
+    longint from_restart;
+
+    wait_results(result_count, 40000);
+    first_chirp = -1;
+    foreach (chirps[index]) begin
+      if (first_chirp < 0 && chirps[index].core_cycle > restart) begin
+        first_chirp = chirps[index].core_cycle;
+      end
+    end
+    if (results.size() >= result_count && first_chirp >= 0) begin
+      from_chirp = results[result_count - 1].arrival_cycle - first_chirp;
+      from_restart = results[result_count - 1].arrival_cycle - restart;
+      note($sformatf("estimates resumed %0d core cycles after the first chirp start, %0d after the restart",
+                     from_chirp, from_restart));
+      if (from_chirp > 2 * chirp_core_cycles()) begin
+        fail($sformatf("estimates resumed %0d cycles after the first chirp start, above two intervals", from_chirp));
+      end
+      if (from_chirp > figure_resume_chirp) begin
+        figure_resume_chirp = from_chirp;
+      end
+      if (from_restart > figure_resume_restart) begin
+        figure_resume_restart = from_restart;
+      end
+    end
+  endtask
+
+  task automatic test_stop_restart();
+    allow_dropped = 1'b1;
+    tone_start(1'b1);
+    fork
+      adc_stopper(5);
+      hclk_stopper(13, 2600);
+    join_none
+
+    // Core stop A inside the window of chirp 2, after the first result
+    wait_results(1, 30000);
+    wait_core(longint'(random_range(100, 900)));
+    core_stop_cycle(longint'(random_range(200, 1200)));
+    expect_miss(stop_request_cycle);
+    resume_figures(2, restart_cycle);
+
+    // Core stop B inside the window of chirp 4, after the second result
+    wait_core(longint'(random_range(100, 900)));
+    core_stop_cycle(longint'(random_range(200, 1200)));
+    expect_miss(stop_request_cycle);
+    resume_figures(3, restart_cycle);
+
+    while (hclk_stop_count < 10 || adc_stop_count < 10) begin
+      wait_core(200);
+      if (core_cycle > 52000) begin
+        break;
+      end
+    end
+    note($sformatf("clock stops: clk_adc %0d, hclk %0d, clk_core %0d", adc_stop_count, hclk_stop_count,
+                   core_stop_count));
+    if (adc_stop_count < 10 || hclk_stop_count < 10 || core_stop_count < 2) begin
+      fail("fewer clock stops than required");
+    end
+    if (adc_restart_chirp < 0 || !chirps[adc_restart_chirp].matched) begin
+      fail("no result for the chirp starting eight converter cycles after a clk_adc restart");
+    end
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: converter at 2:1 of the core clock
+  // --------------------------------------------------------------------------
+
+  task automatic test_adc_2to1();
+    tone_start(1'b0);
+    wait_results(3, 40000);
+    for (int index = 0; index < 3 && index < chirps.size(); index++) begin
+      if (!chirps[index].matched) begin
+        fail($sformatf("chirp %0d gave no result", index));
+      end
+    end
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: resets alone in mid-traffic
+  // --------------------------------------------------------------------------
+
+  // Software reset held for a number of hclk cycles, then cleared with more
+  // accesses in the cycles right after
+  task automatic soft_reset(input logic [31:0] bits, input int length_hclk);
+    bus_acquire();
+    transfer_count = 0;
+    queue_transfer(1'b1, REG_CTRL, CTRL_ENABLE | bits, 3'd2);
+    for (int index = 1; index < length_hclk; index++) begin
+      queue_transfer(1'b0, REG_STATUS, 32'h0, 3'd2);
+    end
+    queue_transfer(1'b1, REG_CTRL, CTRL_ENABLE, 3'd2);
+    queue_transfer(1'b0, REG_CTRL, 32'h0, 3'd2);
+    queue_transfer(1'b1, REG_IRQ_ENABLE, 32'h1, 3'd2);
+    queue_transfer(1'b0, REG_ID, 32'h0, 3'd2);
+    bus_run();
+    for (int index = 0; index < transfer_count; index++) begin
+      if (transfers[index].error) begin
+        fail($sformatf("access %0d around a software reset got ERROR", index));
+      end
+    end
+    if ((transfers[length_hclk + 1].rdata & 32'h7) != CTRL_ENABLE) begin
+      fail($sformatf("CTRL reads %h right after the reset bit cleared", transfers[length_hclk + 1].rdata));
+    end
+    if (transfers[length_hclk + 3].rdata != ID_VALUE) begin
+      fail("ID wrong right after a software reset");
+    end
+    bus_release();
+  endtask
+
+  task automatic rx_reset(input int length_hclk);
+    longint position_before;
+    position_before = presented;
+    soft_reset(CTRL_RX_RESET, length_hclk);
+    mark_boundary(1'b0, 1'b0, presented - position_before, 4, 12);
+  endtask
+
+  task automatic core_reset(input int length_hclk);
+    soft_reset(CTRL_CORE_RESET, length_hclk);
+    mark_boundary(1'b1, 1'b1, presented, 8, 12);
+  endtask
+
+  // Power-on reset with a write in flight, and a write in the first cycle after
+  task automatic power_reset_mid_traffic(input real length_ns);
+    bus_acquire();
+    @(posedge hclk);
+    #1;
+    hsel = 1'b1;
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    hsize = 3'd2;
+    haddr = REG_IRQ_ENABLE;
+    @(posedge hclk);
+    #1;
+    hwdata = 32'h0;
+    haddr = REG_WINDOW;
+    #(real'(random_range(1, 18)));
+    results_on = 1'b0;
+    pulse_reset(length_ns);
+    @(posedge hclk);
+    #1;
+    hwdata = 32'h5;
+    haddr = REG_IRQ_ENABLE;
+    @(negedge hclk);
+    if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
+      fail("response in the first cycle after reset is not OKAY");
+    end
+    @(posedge hclk);
+    #1;
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwdata = 32'h1;
+    @(posedge hclk);
+    #1;
+    bus_release();
+    wait_hclk(3);
+    reg_check(REG_IRQ_ENABLE, 32'h1, 32'h0, "IRQ_ENABLE after writes during and just after reset");
+    reg_check(REG_CTRL, 32'h7, 32'h0, "CTRL after reset");
+    reg_check(REG_STATUS, 32'h7, 32'h0, "STATUS after reset");
+    static_defaults();
+    check_static_registers("after reset");
+  endtask
+
+  task automatic restart_after_power_reset();
+    configure_tone(1'b1, 16'd2000, 16'd64, 16'd4);
+    enable_core();
+    mark_boundary(1'b1, 1'b1, presented, 8, 12);
+    results_on = 1'b1;
+  endtask
+
+  // Receive reset in the window of chirp 1, core reset in the window of
+  // chirp 3, power-on reset in the window of chirp 5; each chirp after them
+  // must give correct estimates, and the chirp timer restarts with rst_n
+  task automatic test_resets();
+    allow_dropped = 1'b1;
+    tone_start(1'b1);
+
+    wait_chirps(2);
+    wait_core(longint'(random_range(700, 3000)));
+    note("receive reset");
+    expect_miss(core_cycle);
+    rx_reset(10);
+    wait_results(1, 20000);
+
+    wait_chirps(4);
+    wait_results(2, 20000);
+    wait_core(longint'(random_range(50, 1000)));
+    note("core reset");
+    core_reset(4);
+
+    wait_chirps(6);
+    wait_results(3, 20000);
+    wait_core(longint'(random_range(50, 600)));
+    note("power-on reset");
+    power_reset_mid_traffic(real'(random_range(20, 200)));
+    configure_tone(1'b1, 16'd2000, 16'd64, 16'd4);
+    enable_core();
+    wait_chirps(chirp_count + 1);
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: resets at minimum length, alone and together
+  // --------------------------------------------------------------------------
+
+  // Power-on reset at its minimum from the start state; the three software
+  // resets at their minimum in the window of chirp 1; a minimum power-on
+  // reset with both software resets set in the window of chirp 3
+  task automatic test_reset_min();
+    allow_dropped = 1'b1;
+    for (int index = 0; index < 256; index++) begin
+      tone_table[index] = tone_sample(index);
+    end
+
+    #(real'(random_range(0, 2000)) / 100.0);
+    pulse_reset(5.0);
+    wait_hclk(4);
+    monitor_on = 1'b1;
+    reg_check(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a minimum power-on reset");
+    find_taps();
+    static_defaults();
+    configure_tone(1'b1, 16'd2000, 16'd64, 16'd4);
+    enable_core();
+    results_on = 1'b1;
+    #1000;
+    start_stream();
+
+    wait_results(1, 30000);
+    wait_core(longint'(random_range(20, 300)));
+    note("minimum receive reset");
+    expect_miss(core_cycle);
+    rx_reset(8);
+    wait_core(longint'(random_range(50, 400)));
+    note("minimum core reset");
+    core_reset(3);
+    wait_core(longint'(random_range(50, 400)));
+    note("minimum receive and core resets together");
+    soft_reset(CTRL_RX_RESET | CTRL_CORE_RESET, 8);
+    mark_boundary(1'b1, 1'b1, presented, 8, 12);
+    wait_results(2, 20000);
+
+    wait_core(longint'(random_range(50, 600)));
+    bus_acquire();
+    transfer_count = 0;
+    queue_transfer(1'b1, REG_CTRL, CTRL_ENABLE | CTRL_RX_RESET | CTRL_CORE_RESET, 3'd2);
+    bus_run();
+    bus_release();
+    note("minimum power-on reset with both software resets set");
+    results_on = 1'b0;
+    pulse_reset(5.0);
+    wait_hclk(3);
+    reg_check(REG_CTRL, 32'h7, 32'h0, "CTRL after a minimum power-on reset");
+    static_defaults();
+    restart_after_power_reset();
+    wait_results(3, 26000);
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: core reset swept over the result transfers
+  // --------------------------------------------------------------------------
+
+  // The core reset lands a chosen number of core cycles from the expected
+  // interrupt, which marks the core-to-hclk and core-to-clk_ref posts. The
+  // chirp after each reset must hold the old or the new words, and the chirp
+  // after the second reset must give correct estimates.
+  task automatic core_reset_at_post(input int chirp_index, input longint post_delay, input int offset);
+    wait_until_core(chirps[chirp_index].core_cycle + post_delay + offset - 6);
+    note($sformatf("core reset %0d core cycles from the expected interrupt", offset));
+    core_reset(3);
+    words_old_or_new = 1'b1;
+  endtask
+
+  task automatic test_reset_sweep();
+    longint post_delay;
+    int     next_index;
+    int     results_before;
+
+    allow_dropped = 1'b1;
+    tone_start(1'b1);
+    wait_results(1, 30000);
+    post_delay = results[0].arrival_cycle - chirps[last_result_chirp].core_cycle;
+    note($sformatf("interrupt %0d core cycles after its chirp start", post_delay));
+
+    wait_chirps(last_result_chirp + 2);
+    core_reset_at_post(int'(last_result_chirp) + 1, post_delay, random_range(-20, -6));
+
+    next_index = int'(chirp_count);
+    wait_chirps(next_index + 1);
+    core_reset_at_post(next_index, post_delay, random_range(-5, 12));
+
+    results_before = results.size();
+    next_index = int'(chirp_count);
+    wait_chirps(next_index + 1);
+    wait_results(results_before + 1, 16000);
+    while (results.size() > results_before && last_result_chirp < next_index) begin
+      results_before = results.size();
+      wait_results(results_before + 1, 16000);
+    end
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: AHB protocol, errors and the static lock
+  // --------------------------------------------------------------------------
+
+  task automatic test_ahb();
+    logic [31:0] data;
+    logic [31:0] pattern;
+    bit          error;
+    int          attempts;
+
+    bring_up();
+
+    // Reset values
+    reg_check(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL reset value");
+    reg_check(REG_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS reset value");
+    reg_check(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS reset value");
+    reg_check(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE reset value");
+    check_static_registers("after reset");
+
+    // Static registers take every writable bit, unused bits read 0
+    for (int index = 0; index < STATIC_COUNT; index++) begin
+      pattern = random_next();
+      config_write(static_address(index), pattern);
+      reg_check(static_address(index), 32'hFFFF_FFFF, pattern & static_mask(index),
+                $sformatf("static register %0d", index));
+      config_write(static_address(index), ~pattern);
+      reg_check(static_address(index), 32'hFFFF_FFFF, ~pattern & static_mask(index),
+                $sformatf("static register %0d", index));
+    end
+    for (int index = 0; index < taps; index++) begin
+      pattern = random_next();
+      config_write(REG_COEF + 12'(4 * index), pattern);
+      reg_check(REG_COEF + 12'(4 * index), 32'h0000_FFFF, pattern, $sformatf("COEF[%0d]", index));
+    end
+    config_write(REG_WINDOW, 32'd127);
+    reg_check(REG_WINDOW, 32'h7F, 32'd127, "WINDOW above 113 reads back as written");
+
+    // Unmapped reads return 0, writes to read-only and unmapped space are ignored
+    foreach (unmapped_addresses[index]) begin
+      reg_write(unmapped_addresses[index], 32'hFFFF_FFFF);
+      reg_check(unmapped_addresses[index], 32'hFFFF_FFFF, 32'h0, "unmapped address");
+    end
+    for (int index = taps; index < 32; index++) begin
+      reg_write(REG_COEF + 12'(4 * index), 32'h0000_7777);
+      reg_check(REG_COEF + 12'(4 * index), 32'hFFFF_FFFF, 32'h0, $sformatf("COEF[%0d] beyond the taps", index));
+    end
+    reg_write(REG_ID, 32'h0);
+    reg_check(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_check(REG_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after a write");
+    reg_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+    reg_check(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS after writing ones");
+    for (logic [11:0] address = REG_RES_SEQ; address <= REG_TRK_PHASE; address += 4) begin
+      reg_read(address, data);
+      reg_write(address, ~data);
+      reg_check(address, 32'hFFFF_FFFF, data, "result register after a write");
+    end
+
+    // Byte address bits are ignored
+    reg_write(REG_IRQ_ENABLE + 12'd3, 32'h1);
+    reg_check(REG_IRQ_ENABLE + 12'd1, 32'hFFFF_FFFF, 32'h1, "IRQ_ENABLE through byte address 1");
+    reg_write(REG_IRQ_ENABLE + 12'd2, 32'h0);
+    reg_check(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE through byte address 2");
+
+    // Sizes other than a word get a two-cycle ERROR and change nothing
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2) begin
+        continue;
+      end
+      reg_access(1'b1, REG_IRQ_ENABLE, 32'h1, 3'(size), data, error);
+      if (!error) begin
+        fail($sformatf("write of size %0d got OKAY", size));
+      end
+      reg_access(1'b1, REG_TRACK_KT, 32'h1234, 3'(size), data, error);
+      if (!error) begin
+        fail($sformatf("static write of size %0d got OKAY", size));
+      end
+      reg_access(1'b0, REG_ID, 32'h0, 3'(size), data, error);
+      if (!error) begin
+        fail($sformatf("read of size %0d got OKAY", size));
+      end
+    end
+    reg_check(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE after sized writes");
+    reg_check(REG_TRACK_KT, 32'hFFFF_FFFF, static_values[5], "TRACK_KT after sized writes");
+
+    // Back to back, with an ERROR in the middle of the burst
+    bus_acquire();
+    transfer_count = 0;
+    queue_transfer(1'b1, REG_TRACK_KT, 32'h0000_1111, 3'd2);
+    queue_transfer(1'b1, REG_TARGET_PHASE, 32'h0000_2222, 3'd2);
+    queue_transfer(1'b0, REG_TRACK_KT, 32'h0, 3'd2);
+    queue_transfer(1'b1, REG_IRQ_ENABLE, 32'h1, 3'd0);
+    queue_transfer(1'b0, REG_TARGET_PHASE, 32'h0, 3'd2);
+    queue_transfer(1'b1, REG_TRACK_KT, 32'h0000_3333, 3'd2);
+    queue_transfer(1'b0, REG_TRACK_KT, 32'h0, 3'd2);
+    queue_transfer(1'b0, REG_ID, 32'h0, 3'd2);
+    queue_transfer(1'b0, REG_IRQ_ENABLE, 32'h0, 3'd2);
+    bus_run();
+    if (transfers[0].error || transfers[1].error || transfers[2].error || !transfers[3].error
+        || transfers[4].error || transfers[5].error || transfers[6].error || transfers[7].error) begin
+      fail("responses of the back-to-back burst");
+    end
+    if (transfers[2].rdata != 32'h1111 || transfers[4].rdata != 32'h2222 || transfers[7].rdata != ID_VALUE
+        || transfers[8].rdata != 32'h0) begin
+      fail($sformatf("back-to-back reads %h %h %h %h", transfers[2].rdata, transfers[4].rdata,
+                     transfers[7].rdata, transfers[8].rdata));
+    end
+    if (transfers[6].rdata != 32'h3333 && transfers[6].rdata != 32'h1111) begin
+      fail($sformatf("read right after a write returns %h, neither old nor new", transfers[6].rdata));
+    end else begin
+      note($sformatf("read right after a write to the same register returns the %s value",
+                     transfers[6].rdata == 32'h3333 ? "new" : "old"));
+    end
+    bus_release();
+    static_written(REG_TRACK_KT, 32'h3333);
+    static_written(REG_TARGET_PHASE, 32'h2222);
+
+    // Only an address phase with hsel, a transfer type and hready counts
+    bus_acquire();
+    @(posedge hclk);
+    #1;
+    hready_forced = 1'b1;
+    hready_value = 1'b0;
+    hsel = 1'b1;
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    hsize = 3'd2;
+    haddr = REG_IRQ_ENABLE;
+    repeat (3) @(posedge hclk);
+    #1;
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwdata = 32'h1;
+    hready_value = 1'b1;
+    @(posedge hclk);
+    #1;
+    hsel = 1'b1;
+    htrans = 2'b01;
+    haddr = REG_IRQ_ENABLE;
+    @(posedge hclk);
+    #1;
+    htrans = 2'b00;
+    @(posedge hclk);
+    #1;
+    hsel = 1'b0;
+    htrans = 2'b10;
+    @(posedge hclk);
+    #1;
+    htrans = 2'b00;
+    hready_forced = 1'b0;
+    @(posedge hclk);
+    bus_release();
+    reg_check(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE after address phases that do not count");
+
+    // A write held by another slave's wait states is taken once hready rises
+    bus_acquire();
+    @(posedge hclk);
+    #1;
+    hready_forced = 1'b1;
+    hready_value = 1'b0;
+    hsel = 1'b1;
+    htrans = 2'b11;
+    hwrite = 1'b1;
+    haddr = REG_IRQ_ENABLE;
+    repeat (2) @(posedge hclk);
+    #1;
+    hready_value = 1'b1;
+    @(posedge hclk);
+    #1;
+    hready_forced = 1'b0;
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwdata = 32'h1;
+    @(posedge hclk);
+    #1;
+    bus_release();
+    reg_check(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h1, "IRQ_ENABLE after a write behind wait states");
+
+    // Enable, disable and a static write, each back to back, at every phase
+    for (int phase = 0; phase < 14; phase++) begin
+      stop_hclk(real'(phase) * 0.97 + 0.3);
+      static_lock_sequence(phase);
+    end
+
+    // PENDING while the core is stopped
+    pending_sequence();
+    final_ahb_checks();
+  endtask
+
+  logic [11:0] unmapped_addresses [0:7] = '{12'h014, 12'h01C, 12'h044, 12'h07C, 12'h11C, 12'h12C, 12'h140,
+                                            12'hFFC};
+
+  task automatic static_lock_sequence(input int phase);
+    logic [31:0] data;
+    int          attempts;
+    bit          error;
+    bit          saw_active;
+    logic [31:0] value;
+
+    value = 32'(phase + 1);
+    bus_acquire();
+    transfer_count = 0;
+    queue_transfer(1'b1, REG_CTRL, CTRL_ENABLE, 3'd2);
+    queue_transfer(1'b1, REG_CTRL, 32'h0, 3'd2);
+    queue_transfer(1'b1, REG_TRACK_KT, 32'h8000 | value, 3'd2);
+    queue_transfer(1'b0, REG_STATUS, 32'h0, 3'd2);
+    bus_run();
+    bus_release();
+    if (transfers[0].error || transfers[1].error) begin
+      fail("enable or disable write got ERROR");
+    end
+    if (!transfers[2].error) begin
+      fail($sformatf("static write right after enable and disable got OKAY at phase %0d", phase));
+    end
+    if (!transfers[3].rdata[STATUS_PENDING]) begin
+      fail($sformatf("STATUS %h: PENDING low right after enable and disable", transfers[3].rdata));
+    end
+
+    // Static writes stay locked until the core has gone active and idle
+    attempts = 0;
+    saw_active = 1'b0;
+    error = 1'b1;
+    while (error && attempts < 60) begin
+      reg_read(REG_STATUS, data);
+      if (data[STATUS_ACTIVE]) begin
+        saw_active = 1'b1;
+      end
+      reg_access(1'b1, REG_TRACK_KT, value, 3'd2, data, error);
+      attempts = attempts + 1;
+      if (error) begin
+        reg_check(REG_TRACK_KT, 32'hFFFF_FFFF, static_values[5], "TRACK_KT after a locked write");
+      end else begin
+        static_written(REG_TRACK_KT, value);
+      end
+    end
+    reg_read(REG_STATUS, data);
+    if (error) begin
+      fail($sformatf("static writes still locked after %0d attempts (STATUS %h)", attempts, data));
+    end
+    if (data[2:0] != 3'b000) begin
+      fail($sformatf("STATUS %h after the lock opened", data));
+    end
+    reg_check(REG_TRACK_KT, 32'hFFFF_FFFF, value, "TRACK_KT after the lock opened");
+    if (phase == 0) begin
+      note($sformatf("static lock opened after %0d attempts, active seen %0d", attempts, saw_active));
+    end
+  endtask
+
+  task automatic pending_sequence();
+    logic [31:0] data;
+    bit          error;
+    int          attempts;
+
+    core_stop_request(2000);
+    bus_acquire();
+    transfer_count = 0;
+    queue_transfer(1'b1, REG_CTRL, CTRL_ENABLE, 3'd2);
+    queue_transfer(1'b1, REG_CTRL, 32'h0, 3'd2);
+    queue_transfer(1'b1, REG_TRACK_KT, 32'h0000_00AA, 3'd2);
+    queue_transfer(1'b0, REG_STATUS, 32'h0, 3'd2);
+    bus_run();
+    bus_release();
+    if (!transfers[2].error) begin
+      fail("static write with the core stopped got OKAY");
+    end
+    if (transfers[3].rdata[2:0] != 3'b110) begin
+      fail($sformatf("STATUS %h with the core stopped after enable and disable, expected PENDING and ENABLE_TO_CORE",
+                     transfers[3].rdata));
+    end
+    wait_core(1500);
+    reg_check(REG_STATUS, 32'h7, 32'h6, "STATUS while the core stays stopped");
+    reg_write_locked(REG_TRACK_KT, 32'h0000_00AB, 1'b1);
+    reg_check(REG_TRACK_KT, 32'hFFFF_FFFF, static_values[5], "TRACK_KT while locked");
+    core_stop_release();
+
+    attempts = 0;
+    error = 1'b1;
+    while (error && attempts < 60) begin
+      reg_access(1'b1, REG_TRACK_KT, 32'h0000_00AC, 3'd2, data, error);
+      attempts = attempts + 1;
+    end
+    if (error) begin
+      fail("static writes still locked after the core restarted");
+    end else begin
+      static_written(REG_TRACK_KT, 32'h0000_00AC);
+      note($sformatf("static lock opened %0d attempts after the core restart", attempts));
+    end
+    reg_check(REG_STATUS, 32'h7, 32'h0, "STATUS after the pending case");
+  endtask
+
+  task automatic final_ahb_checks();
+    check_static_registers("at the end");
+    reg_check(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL at the end");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: review cases on stops
+  // --------------------------------------------------------------------------
+
+  // R1: core stop requested with hclk stopped and a result waiting for it.
+  // R2: a core stop across a chirp start.
+  task automatic test_review_stop();
+    longint post_delay;
+    int     result_chirp;
+    longint hclk_edges;
+
+    allow_dropped = 1'b1;
+    tone_start(1'b0);
+    wait_results(1, 30000);
+    result_chirp = int'(last_result_chirp);
+    post_delay = results[0].arrival_cycle - chirps[result_chirp].core_cycle;
+
+    // R1: hclk stops before the next post, then the core stop
+    wait_chirps(result_chirp + 2);
+    wait_until_core(chirps[result_chirp + 1].core_cycle + post_delay - 60);
+    bus_acquire();
+    hclk_running = 1'b0;
+    wait_core(200);
+    note("core stop with hclk stopped and a result posted");
+    expect_miss(core_cycle);
+    stop_position = presented;
+    hclk_edges = hclk_cycle;
+    core_stop_request(12000);
+    if (hclk_cycle != hclk_edges) begin
+      fail("hclk ran before pm_stop_ack rose");
+    end
+    wait_core(longint'(random_range(100, 600)));
+    core_stop_release();
+    mark_boundary(1'b0, 1'b0, presented - stop_position, 4, 12);
+    wait_core(longint'(random_range(50, 300)));
+    hclk_running = 1'b1;
+    hclk_stop_count = hclk_stop_count + 1;
+    bus_release();
+    wait_results(2, 400);
+    if (results.size() >= 2 && !chirps[result_chirp + 1].matched) begin
+      fail("the result posted while hclk was stopped did not arrive");
+    end
+
+    // R2: the core stop spans the start of a chirp; it and the chirp whose
+    // window R1 abandoned are missed
+    wait_until_core(next_chirp_cycle(1) - longint'(random_range(200, 1000)));
+    stop_position = presented;
+    core_stop_request(12000);
+    wait_chirps(chirp_count + 1);
+    expect_miss(chirps[chirps.size() - 1].core_cycle);
+    wait_core(longint'(random_range(50, 800)));
+    core_stop_release();
+    mark_boundary(1'b0, 1'b0, presented - stop_position, 4, 12);
+    wait_results(3, 26000);
+    final_checks();
+  endtask
+
+  // R2 and the missing sample: one missing converter sample and a converter
+  // clock stop, each inside a window, each costing that chirp and no more
+  task automatic test_review_window();
+    int result_chirp;
+
+    tone_start(1'b0);
+    wait_results(1, 30000);
+    result_chirp = int'(last_result_chirp);
+
+    // The window of the chirp after the first result is still open
+    wait_until_core(chirps[result_chirp + 1].core_cycle + longint'(random_range(3800, 5800)));
+    note("one converter sample missing");
+    @(posedge clk_adc);
+    skip_next = 1'b1;
+    expect_miss(core_cycle);
+    mark_boundary(1'b0, 1'b0, 1, 0, 0);
+
+    wait_chirps(result_chirp + 3);
+    wait_core(longint'(random_range(500, 5500)));
+    note("converter clock stop inside a window");
+    expect_miss(core_cycle);
+    stop_adc(real'(random_range(100, 1200)));
+
+    wait_results(2, 26000);
+    if (results.size() >= 2 && !chirps[result_chirp + 3].matched) begin
+      fail("the chirp after the abandoned windows gave no result");
+    end
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Main
+  // --------------------------------------------------------------------------
+
+  initial begin
+    real period_option;
+    real watchdog_ns;
+    real adc_start;
+    real ref_start;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("period_ns=%f", period_option)) begin
+      core_period = period_option;
+    end
+    if (case_name == "") begin
+      case_name = test_name;
+    end
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
+    void'(random_next());
+    if (test_name == "adc_2to1") begin
+      adc_period = 2.0 * core_period;
+    end
+    watchdog_ns = 800000.0;
+    note($sformatf("test %s seed %0d core period %0.3f ns", test_name, seed, core_period));
+
+    // Case runs take the phases that the vectors assume
+    if (test_name == "workload" || test_name == "fullscale") begin
+      adc_start = 27.0;
+      ref_start = 0.0;
+      rst_n = 1'b0;
+    end else begin
+      adc_start = real'(random_range(0, 3000)) / 100.0;
+      ref_start = real'(random_range(0, 2000)) / 100.0;
+    end
+    fork
+      run_clock_core(real'(random_range(0, 1000)) / 100.0);
+      run_clock_adc(adc_start);
+      run_clock_hclk(real'(random_range(0, 1500)) / 100.0);
+      run_clock_ref(ref_start);
+      result_loop();
+      begin
+        #(watchdog_ns);
+        fail("watchdog expired");
+        finish_run();
+      end
+    join_none
+
+    case (test_name)
+      "workload":     test_workload(5);
+      "fullscale":    test_workload(2);
+      "stop_restart": test_stop_restart();
+      "resets":       test_resets();
+      "reset_min":    test_reset_min();
+      "reset_sweep":  test_reset_sweep();
+      "ahb":          test_ahb();
+      "adc_2to1":     test_adc_2to1();
+      "review_stop":  test_review_stop();
+      "review_window": test_review_window();
+      default:        fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
