@@ -46,7 +46,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 50.0,
       "target_ns": 50.0
     }
   ],
@@ -71,7 +71,7 @@
       "+test=workload",
       "+test=fullscale",
       "+test=stop_restart +seed=11",
-      "+test=resets +seed=12",
+      "+test=resets +seed=12 +large_step",
       "+test=reset_min +seed=13",
       "+test=reset_sweep +seed=14",
       "+test=reset_sweep +seed=15",

@@ -21,7 +21,7 @@ class ChainConfig:
     bin_low: int = 1
     bin_high: int = 255
     rate: int = 0
-    coefficients: tuple = field(default_factory=lambda: tuple(tables.coefficients(24)))
+    coefficients: tuple = field(default_factory=lambda: tuple(tables.coefficients(tables.DESIGN_TAPS)))
 
     @property
     def effective_window(self):

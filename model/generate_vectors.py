@@ -126,7 +126,7 @@ def workload_case(folder):
 
 def full_scale_case(folder):
     # Four times the default set (DC gain 2), so full-scale input drives the decimator into its limit
-    coefficients = [4 * h for h in tables.coefficients(24)]
+    coefficients = [4 * h for h in tables.coefficients(tables.DESIGN_TAPS)]
     rows = stimulus.full_scale_samples(w.LINES, w.WINDOW)
     extremes = chain_case(folder, rows, 0, 0, coefficients, bins=(1, 255))
     assert extremes[0] == 16383 and extremes[3] == -16383, "full-scale frame misses the limit"

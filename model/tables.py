@@ -11,6 +11,9 @@ TWIDDLE_AMPLITUDE = 32767
 CORDIC_STEPS = 14
 ALLOWED_TAPS = (16, 20, 24, 28, 32)
 
+# Decimator length of the design, chosen at the first synthesis
+DESIGN_TAPS = 16
+
 # Decimation filter design, as fractions of the converter rate
 FILTER_CUTOFF = 0.08
 FILTER_STOPBAND = 0.17

@@ -5,7 +5,7 @@
 module grafton_csync
   import csync_pkg::*;
 #(
-  parameter int TAPS = 24
+  parameter int TAPS = 16
 ) (
   // Clock and power
   input  logic        clk_core,

@@ -103,6 +103,7 @@ module grafton_csync_tb;
   real         hclk_period = 20.0;
   real         ref_period = 25.0;
   real         watchdog_us = 700.0;
+  bit          large_step = 1'b0;
 
   int unsigned random_state = 32'h1234_5678;
 
@@ -166,14 +167,23 @@ module grafton_csync_tb;
 
   // A stopped clock holds its level; a restarted one gives its next edge a
   // full half period later, so no stop or restart makes a runt pulse.
+  bit core_clock_running = 1'b1;
   bit adc_running = 1'b1;
   bit hclk_running = 1'b1;
+  bit scan_running = 1'b0;
+
+  real scan_period = 50.0;
 
   task automatic run_clock_core(input real start);
     #(start);
     forever begin
+      if (!core_clock_running) begin
+        wait (core_clock_running);
+      end
       #(core_period / 2.0);
-      clk_core = ~clk_core;
+      if (core_clock_running) begin
+        clk_core = ~clk_core;
+      end
     end
   endtask
 
@@ -194,6 +204,18 @@ module grafton_csync_tb;
       #(adc_period / 2.0);
       if (adc_running) begin
         clk_adc = ~clk_adc;
+      end
+    end
+  endtask
+
+  task automatic run_clock_scan();
+    forever begin
+      if (!scan_running) begin
+        wait (scan_running);
+      end
+      #(scan_period / 2.0);
+      if (scan_running) begin
+        scan_clk = ~scan_clk;
       end
     end
   endtask
@@ -247,7 +269,7 @@ module grafton_csync_tb;
                                   hrdata, hreadyout, hresp, irq, scan_out})) begin
       fail("unknown value on an output");
     end
-    if (monitor_on && scan_out !== 16'h0000) begin
+    if (monitor_on && scan_mode === 1'b0 && scan_out !== 16'h0000) begin
       fail($sformatf("scan_out %h with scan_mode low", scan_out));
     end
   end
@@ -280,6 +302,7 @@ module grafton_csync_tb;
   logic [7:0]  pending_fine = '0;
   logic [31:0] pending_frequency = '0;
   logic [15:0] pending_phase = '0;
+  int          long_intervals = 0;
 
   always @(negedge clk_ref) begin
     if (monitor_on && rst_n) begin
@@ -343,6 +366,8 @@ module grafton_csync_tb;
         if (interval != CHIRP_REF_CYCLES + longint'($signed(pending_step))) begin
           fail($sformatf("chirp %0d interval %0d clk_ref cycles with step %0d", chirp_count, interval,
                          $signed(pending_step)));
+        end else if ($signed(pending_step) >= 96) begin
+          long_intervals = long_intervals + 1;
         end
       end else begin
         if (!same) begin
@@ -427,8 +452,27 @@ module grafton_csync_tb;
   transfer_t transfers [0:TRANSFER_LIMIT-1];
   int        transfer_count = 0;
 
+  // In scan mode the slave runs on scan_clk
+  bit        bus_on_scan = 1'b0;
+
+  task automatic bus_posedge();
+    if (bus_on_scan) begin
+      @(posedge scan_clk);
+    end else begin
+      @(posedge hclk);
+    end
+  endtask
+
+  task automatic bus_negedge();
+    if (bus_on_scan) begin
+      @(negedge scan_clk);
+    end else begin
+      @(negedge hclk);
+    end
+  endtask
+
   task automatic bus_acquire();
-    while (bus_busy || !hclk_running) begin
+    while (bus_busy || !(hclk_running || bus_on_scan)) begin
       #3;
     end
     bus_busy = 1'b1;
@@ -471,15 +515,15 @@ module grafton_csync_tb;
     data_index = -1;
     completed = 0;
     error_wait = 1'b0;
-    @(posedge hclk);
+    bus_posedge();
     #1;
     drive_address(address_index);
     while (completed < transfer_count) begin
-      @(negedge hclk);
+      bus_negedge();
       ready = hreadyout;
       response = hresp;
       read_value = hrdata;
-      @(posedge hclk);
+      bus_posedge();
       #1;
       if (!ready) begin
         if (data_index < 0) begin
@@ -706,8 +750,14 @@ module grafton_csync_tb;
     config_write(REG_WINDOW, 32'd16);
     config_write(REG_TRACK_KT, {16'h0, gain_timing});
     config_write(REG_TRACK_KPI, {gain_integral, gain_phase});
-    config_write(REG_TARGET_RANGE, 32'((TONE_BIN0 << 15) - 3000));
-    config_write(REG_TARGET_PHASE, 32'h0000_4000);
+    // A target far below the tone saturates the timing correction, so every
+    // step is +127 or +128 and the interval end crosses 4096 clk_ref cycles.
+    if (large_step) begin
+      config_write(REG_TARGET_RANGE, 32'h000A_5A5A);
+    end else begin
+      config_write(REG_TARGET_RANGE, 32'((TONE_BIN0 << 15) - 3000));
+    end
+    config_write(REG_TARGET_PHASE, 32'h0000_2A5F);
     config_write(REG_TRACK_CFG, {31'h0, track});
   endtask
 
@@ -842,6 +892,7 @@ module grafton_csync_tb;
   logic [15:0] previous_sequence = '0;
   logic [15:0] previous_missed = '0;
   logic [15:0] previous_overrun = '0;
+  logic [15:0] previous_latency = '0;
   longint      previous_post_cycle = 0;
   longint      miss_cycles[$];
 
@@ -1242,6 +1293,12 @@ module grafton_csync_tb;
       fail($sformatf("offset d %0d above 9", result.offset));
     end
 
+    // Fixed-length pipeline, so only synchronizer jitter moves the latency
+    if (check_case_values && sequence_follows
+        && (int'(result.latency) > int'(previous_latency) + 2 || int'(result.latency) + 2 < int'(previous_latency))) begin
+      fail($sformatf("update latency %0d after %0d on the previous chirp", result.latency, previous_latency));
+    end
+
     // Doppler against the previous estimate
     if (doppler_first) begin
       if (result.channel0.doppler != 16'h0 || result.channel1.doppler != 16'h0) begin
@@ -1297,6 +1354,7 @@ module grafton_csync_tb;
     previous_sequence = result.sequence_number;
     previous_missed = result.missed;
     previous_overrun = result.overrun;
+    previous_latency = result.latency;
     doppler_first = 1'b0;
     segment_first = 1'b0;
     previous_post_cycle = post_cycle;
@@ -1461,6 +1519,12 @@ module grafton_csync_tb;
     end
     check_static_registers("at the end");
     reg_check(REG_CTRL, 32'h7, enabled ? CTRL_ENABLE : 32'h0, "CTRL at the end");
+    if (large_step) begin
+      note($sformatf("%0d intervals of 4096 clk_ref cycles or more matched their steps", long_intervals));
+      if (long_intervals == 0) begin
+        fail("no interval with a step of 96 or more was checked");
+      end
+    end
     reg_check(REG_IRQ_ENABLE, 32'h1, 32'h1, "IRQ_ENABLE at the end");
   endtask
 
@@ -2079,6 +2143,9 @@ module grafton_csync_tb;
     // PENDING while the core is stopped
     pending_sequence();
     final_ahb_checks();
+
+    // Scan mode last, followed by a power-on reset
+    scan_sequence();
   endtask
 
   logic [11:0] unmapped_addresses [0:7] = '{12'h014, 12'h01C, 12'h044, 12'h07C, 12'h11C, 12'h12C, 12'h140,
@@ -2188,6 +2255,113 @@ module grafton_csync_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Scan mode
+  // --------------------------------------------------------------------------
+
+  task automatic check_scan_out(input logic [15:0] pattern, input logic [15:0] expected);
+    scan_in = pattern;
+    #2;
+    if (scan_out !== expected) begin
+      fail($sformatf("scan_out %h with scan_in %h and scan_mode %b, expected %h", scan_out, pattern, scan_mode,
+                     expected));
+    end
+  endtask
+
+  // Functional clocks held and shift off, so the slave and the stop
+  // controller run on scan_clk and every reset follows rst_n. The mux
+  // switch happens under reset because it can cut a clock pulse short.
+  task automatic scan_sequence();
+    logic [15:0] pattern;
+    int          edges;
+
+    // Enter scan mode
+    bus_acquire();
+    monitor_on = 1'b0;
+    hclk_running = 1'b0;
+    core_clock_running = 1'b0;
+    #100;
+    rst_n = 1'b0;
+    #20;
+    scan_en = 1'b0;
+    scan_mode = 1'b1;
+    scan_running = 1'b1;
+    repeat (3) @(negedge scan_clk);
+    #5;
+    rst_n = 1'b1;
+    bus_on_scan = 1'b1;
+    bus_release();
+    note("scan mode entered with hclk and clk_core held");
+
+    // Slave on scan_clk
+    reg_check(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID in scan mode");
+    reg_check(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE after reset in scan mode");
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    reg_check(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h1, "IRQ_ENABLE written in scan mode");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    reg_check(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE cleared in scan mode");
+    reg_write(REG_TRACK_KT, 32'h0000_A5C3);
+    reg_check(REG_TRACK_KT, 32'hFFFF_FFFF, 32'h0000_A5C3, "TRACK_KT written in scan mode");
+
+    // Stop controller on scan_clk
+    pm_stop_req = 1'b1;
+    edges = 0;
+    while (pm_stop_ack !== 1'b1 && edges < 20) begin
+      @(posedge scan_clk);
+      edges = edges + 1;
+    end
+    if (pm_stop_ack !== 1'b1) begin
+      fail("pm_stop_ack not raised within 20 scan_clk cycles in scan mode");
+    end else begin
+      note($sformatf("scan mode: pm_stop_ack rose %0d scan_clk cycles after the request", edges));
+    end
+    #5;
+    pm_stop_req = 1'b0;
+    edges = 0;
+    while (pm_stop_ack !== 1'b0 && edges < 20) begin
+      @(posedge scan_clk);
+      edges = edges + 1;
+    end
+    if (pm_stop_ack !== 1'b0) begin
+      fail("pm_stop_ack still high 20 scan_clk cycles after the request fell in scan mode");
+    end
+
+    // scan_out follows scan_in only in scan mode
+    for (int index = 0; index < 16; index++) begin
+      pattern = 16'h0001 << index;
+      check_scan_out(pattern, pattern);
+      check_scan_out(~pattern, ~pattern);
+    end
+    bus_acquire();
+    rst_n = 1'b0;
+    #20;
+    scan_mode = 1'b0;
+    for (int index = 0; index < 16; index++) begin
+      pattern = 16'h0001 << index;
+      check_scan_out(pattern, 16'h0000);
+      check_scan_out(~pattern, 16'h0000);
+    end
+    scan_in = '0;
+
+    // Back to functional clocks through a full power-on reset
+    @(negedge scan_clk);
+    scan_running = 1'b0;
+    bus_on_scan = 1'b0;
+    hclk_running = 1'b1;
+    core_clock_running = 1'b1;
+    #100;
+    bus_release();
+    pulse_reset(200.0);
+    wait_hclk(4);
+    monitor_on = 1'b1;
+    reg_check(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after scan mode");
+    reg_check(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after scan mode");
+    reg_check(REG_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after scan mode");
+    reg_check(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE after scan mode");
+    static_defaults();
+    check_static_registers("after scan mode");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Test: review cases on stops
   // --------------------------------------------------------------------------
 
@@ -2287,6 +2461,7 @@ module grafton_csync_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("seed=%d", seed));
+    large_step = $test$plusargs("large_step");
     if ($value$plusargs("period_ns=%f", period_option)) begin
       core_period = period_option;
     end
@@ -2315,6 +2490,7 @@ module grafton_csync_tb;
       run_clock_adc(adc_start);
       run_clock_hclk(real'(random_range(0, 1500)) / 100.0);
       run_clock_ref(ref_start);
+      run_clock_scan();
       result_loop();
       begin
         #(watchdog_ns);
