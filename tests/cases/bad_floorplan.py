@@ -30,7 +30,8 @@ for name, (layer, *box) in (("hclk", select), ("hsel", clock)):
     pin.setPlacementStatus("FIRM")
 
 # A south-row macro turns dout1 away from the engine
-macro = next(inst for inst in block.getInsts() if inst.getName().startswith("u_frame_buffer.g_ram\\[7\\]"))
+macro = next(inst for inst in block.getInsts()
+             if inst.getMaster().isBlock() and inst.getName().startswith("u_frame_buffer.g_ram\\[7\\]"))
 box = macro.getBBox()
 x, y = box.xMin(), box.yMin()
 macro.setPlacementStatus("PLACED")

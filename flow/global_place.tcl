@@ -1,0 +1,50 @@
+# ----------------------------------------------------------------------------
+# global_place.tcl    Port buffers, global placement and electrical repair
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_SCRIPTS)/common.tcl
+
+read_physical_views
+read_timing_views
+read_db $out/3_1_scan.odb
+read_constraints $::env(SDC_FUNC)
+set_parasitics_model
+restrict_cells
+check_constrained
+
+# Sign-off holds scan_en and scan_mode in each mode; here they stay free, so
+# that their ports get buffers and their nets get trees and repair.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+
+# The scan flops replaced the synthesized ones, so their supplies are new.
+global_connect
+check_supplies
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Every port that switches gets its own buffer at the pin.
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+
+global_placement \
+  -density 0.60 \
+  -pad_left 1 \
+  -pad_right 1 \
+  -timing_driven \
+  -routability_driven
+
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+
+repair_design -slew_margin 10 -cap_margin 10
+global_connect
+check_supplies
+
+report_design_area
+write_stage 3_2_global_place

@@ -1,0 +1,100 @@
+# ----------------------------------------------------------------------------
+# ring.py    Macro ring and port groups of the floorplan
+# ----------------------------------------------------------------------------
+
+import re
+
+MASTER = "sky130_sram_1kbyte_1rw1r_32x256_8"
+MACRO_WIDTH = 479.78
+MACRO_HEIGHT = 397.5
+CHANNEL = 35.0
+HALO = 5.0
+SITE_WIDTH = 0.46
+ROW_HEIGHT = 2.72
+
+# Slots as (column, row), west to east and south to north, in ring order from
+# the south-west corner; the centre slot (1, 1) holds the butterfly engine.
+RING = [(0, 0), (0, 1), (0, 2), (1, 2), (2, 2), (2, 1), (2, 0), (1, 0)]
+
+# dout1 lies on the north edge in R0. The south row keeps it north and the
+# north row turns it south, both facing the centre. The middle row cannot face
+# east or west in an allowed orientation, so it keeps R0 or MY with the
+# read-port control pins (east edge in R0) towards the centre column.
+ORIENTATION = {
+    (0, 0): "R0", (1, 0): "R0", (2, 0): "MY",
+    (0, 1): "R0", (2, 1): "MY",
+    (0, 2): "MX", (1, 2): "MX", (2, 2): "R180",
+}
+ALLOWED = {"R0", "MX", "MY", "R180"}
+
+# ----------------------------------------------------------------------------
+# Port groups
+# ----------------------------------------------------------------------------
+
+# The baseband subsystem's frozen order, west to east on the south edge
+CONVERTER = ["clk_adc", "adc_valid", "adc_i0", "adc_q0", "adc_i1", "adc_q1"]
+CHIRP = ["clk_ref", "chirp_start", "chirp_fine", "chirp_freq", "chirp_phase"]
+AHB = ["hclk", "hsel", "haddr", "htrans", "hwrite", "hsize", "hburst", "hprot", "hmastlock",
+       "hready", "hwdata", "hrdata", "hreadyout", "hresp", "irq"]
+
+# West edge, south to north
+CONTROL = ["clk_core", "rst_n", "pm_stop_req", "pm_stop_ack"]
+
+# East edge, south to north, split over the mouths of the two east channels
+SCAN_SOUTH = ["scan_clk", "scan_mode", "scan_en", "scan_in"]
+SCAN_NORTH = ["scan_out"]
+
+
+def snap(value, origin, step):
+    return origin + step * int((value - origin) / step + 1e-9)
+
+
+def macro_number(name):
+    found = re.search(r"g_ram\\?\[(\d+)\\?\]", name)
+    if not found:
+        raise ValueError(f"no macro number in {name}")
+    return int(found.group(1))
+
+
+class Ring:
+    """Slot corners in microns for a core box (x0, y0, x1, y1)."""
+
+    def __init__(self, core):
+        self.core = core
+        x0, y0, x1, y1 = core
+        ring_width = 3 * MACRO_WIDTH + 3 * CHANNEL
+        ring_height = 3 * MACRO_HEIGHT + 3 * CHANNEL
+        self.west_column = x1 - x0 - ring_width
+        self.south_channel = y1 - y0 - ring_height
+        self.columns = [snap(x1 - ring_width + c * (MACRO_WIDTH + CHANNEL), x0, SITE_WIDTH)
+                        for c in range(3)]
+        self.rows = [snap(y1 - ring_height + r * (MACRO_HEIGHT + CHANNEL), y0, ROW_HEIGHT)
+                     for r in range(3)]
+
+    def slot(self, column, row):
+        x = self.columns[column]
+        y = self.rows[row]
+        return (x, y, x + MACRO_WIDTH, y + MACRO_HEIGHT)
+
+    def horizontal_channels(self):
+        """(y0, y1) of the channels between macro rows, south first."""
+        return [(self.rows[r] + MACRO_HEIGHT, self.rows[r + 1]) for r in range(2)]
+
+    def vertical_channels(self):
+        """(x0, x1) of the channels between macro columns, west first."""
+        return [(self.columns[c] + MACRO_WIDTH, self.columns[c + 1]) for c in range(2)]
+
+    def mouths(self):
+        """Boxes where the inner channels open into the outer channels."""
+        boxes = []
+        west = self.columns[0]
+        east = self.columns[2] + MACRO_WIDTH
+        for low, high in self.horizontal_channels():
+            boxes.append((west, low, west + CHANNEL, high))
+            boxes.append((east - CHANNEL, low, east, high))
+        south = self.rows[0]
+        north = self.rows[2] + MACRO_HEIGHT
+        for low, high in self.vertical_channels():
+            boxes.append((low, south, high, south + CHANNEL))
+            boxes.append((low, north - CHANNEL, high, north))
+        return boxes
