@@ -418,4 +418,29 @@ first synthesis is given in section 10.
 10 Sizes and margins
 ====================
 
-The sizes that follow from the first synthesis are recorded in runs/ with the run that produced them.
+The decimator length was set after the first synthesis of the full RTL (flow/synth.tcl, flat, Booth
+multipliers, delay mapping at ss). The counts are listed in the following table, with the eight SRAMs
+included.
+
+======  ==========  =====================
+TAPS    Cells       Cell area (um2)
+======  ==========  =====================
+16      54,313      378,657
+24      60,449      427,493
+32      69,710      484,387
+======  ==========  =====================
+
+Every length gives more than the planned 36,000 cells, so ``TAPS`` is 16, the nearest. The default set then
+rejects aliases by 21.1 dB (section 2.3). The transform engine (about 15,700 cells), the decimator (about
+10,600) and the estimator and tracker (about 6,100 and 5,600) make up most of the logic.
+
+The outline is derived as follows. Each SRAM is 479.78 by 397.5 um. The ring of three rows with channels of
+35 um, plus a south channel of 100 um, needs a core height of 3 x 397.5 + 2 x 35 + 100 + 35 = 1,397.5 um. With
+413,945 um2 of standard cells and taps, 45% utilization of the area outside the macros and their halos would
+need 954,732 um2 of free area, a core of 2,551,415 um2, and at 1.5:1 a core height of 1,302.88 um. That is less
+than the ring needs, so the ring sets the height and 1.5:1 sets the width: the core is 2,097.14 by 1,398.08 um
+and the die 2,117.38 by 1,419.84 um. Utilization after placement is then 38.5%, below the 45% of the
+requirements. This choice is open until RTL freeze, when the outline is fixed.
+
+The core reset reaches 5,614 flops. After placement its recovery path at ss has 7.1 ns of slack in the
+13.333 ns cycle, with ideal clocks.
