@@ -89,7 +89,7 @@ module csync_fft_engine
   // --------------------------------------------------------------------------
 
   // Pass p covers channel p[0] at stage p[4:1]. A butterfly's results are
-  // written six cycles after its read is issued, far less than the 256-cycle
+  // written seven cycles after its read is issued, far less than the 256-cycle
   // pass of the other channel, so a channel's next stage reads settled data.
   // A read and a write of one macro in the same cycle belong to different
   // butterflies of the pass and never share an address.
@@ -345,12 +345,26 @@ module csync_fft_engine
   end
 
   // --------------------------------------------------------------------------
-  // Product stage
+  // Factor stage
   // --------------------------------------------------------------------------
 
   // In the last stage the multipliers square the components of both outputs,
-  // and the next stage adds them into the two bin powers.
+  // and the rounding stage adds them into the two bin powers. The factors are
+  // registered so the multipliers start from flops and have a whole cycle.
+  // The sine is negated for the fourth product, so both rounding sums are
+  // plain additions.
   logic               difference_last;
+  logic signed [15:0] half_real;
+  logic signed [15:0] half_imag;
+
+  assign difference_last = (difference_tag.stage == LAST_STAGE);
+  assign half_real = half_word[31:16];
+  assign half_imag = half_word[15:0];
+
+  logic               factor_valid;
+  tag_t               factor_tag;
+  logic               factor_last;
+  logic [31:0]        factor_half;
   logic signed [16:0] factor_left1;
   logic signed [16:0] factor_left2;
   logic signed [16:0] factor_left3;
@@ -359,25 +373,59 @@ module csync_fft_engine
   logic signed [15:0] factor_right2;
   logic signed [15:0] factor_right3;
   logic signed [15:0] factor_right4;
+  logic               factor_clock;
+
+  csync_clock_gate u_factor_gate (
+    .clk         (clk),
+    .enable      (difference_valid),
+    .test_enable (scan_en),
+    .gclk        (factor_clock)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      factor_valid <= 1'b0;
+    end else begin
+      factor_valid <= difference_valid;
+    end
+  end
+
+  always_ff @(posedge factor_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      factor_tag <= '0;
+      factor_last <= 1'b0;
+      factor_half <= 32'd0;
+      factor_left1 <= 17'sd0;
+      factor_left2 <= 17'sd0;
+      factor_left3 <= 17'sd0;
+      factor_left4 <= 17'sd0;
+      factor_right1 <= 16'sd0;
+      factor_right2 <= 16'sd0;
+      factor_right3 <= 16'sd0;
+      factor_right4 <= 16'sd0;
+    end else begin
+      factor_tag <= difference_tag;
+      factor_last <= difference_last;
+      factor_half <= half_word;
+      factor_left1 <= difference_last ? {half_real[15], half_real} : difference_real;
+      factor_left2 <= difference_last ? {half_imag[15], half_imag} : difference_imag;
+      factor_left3 <= difference_last ? difference_real : difference_imag;
+      factor_left4 <= difference_last ? difference_imag : difference_real;
+      factor_right1 <= difference_last ? half_real : twiddle_cosine;
+      factor_right2 <= difference_last ? half_imag : twiddle_sine;
+      factor_right3 <= difference_last ? difference_real[15:0] : twiddle_cosine;
+      factor_right4 <= difference_last ? difference_imag[15:0] : (16'sd0 - twiddle_sine);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Product stage
+  // --------------------------------------------------------------------------
+
   logic signed [32:0] full_product1;
   logic signed [32:0] full_product2;
   logic signed [32:0] full_product3;
   logic signed [32:0] full_product4;
-  logic signed [15:0] half_real;
-  logic signed [15:0] half_imag;
-
-  assign difference_last = (difference_tag.stage == LAST_STAGE);
-  assign half_real = half_word[31:16];
-  assign half_imag = half_word[15:0];
-
-  assign factor_left1 = difference_last ? {half_real[15], half_real} : difference_real;
-  assign factor_left2 = difference_last ? {half_imag[15], half_imag} : difference_imag;
-  assign factor_left3 = difference_last ? difference_real : difference_imag;
-  assign factor_left4 = difference_last ? difference_imag : difference_real;
-  assign factor_right1 = difference_last ? half_real : twiddle_cosine;
-  assign factor_right2 = difference_last ? half_imag : twiddle_sine;
-  assign factor_right3 = difference_last ? difference_real[15:0] : twiddle_cosine;
-  assign factor_right4 = difference_last ? difference_imag[15:0] : twiddle_sine;
 
   assign full_product1 = factor_left1 * factor_right1;
   assign full_product2 = factor_left2 * factor_right2;
@@ -387,6 +435,7 @@ module csync_fft_engine
   // Every product fits 32 bits because |d| <= 65535 and |w| <= 32767
   logic        product_valid;
   tag_t        product_tag;
+  logic        product_last;
   logic [31:0] product1;
   logic [31:0] product2;
   logic [31:0] product3;
@@ -397,7 +446,7 @@ module csync_fft_engine
 
   csync_clock_gate u_product_gate (
     .clk         (clk),
-    .enable      (difference_valid),
+    .enable      (factor_valid),
     .test_enable (scan_en),
     .gclk        (product_clock)
   );
@@ -406,13 +455,14 @@ module csync_fft_engine
     if (!rst_n) begin
       product_valid <= 1'b0;
     end else begin
-      product_valid <= difference_valid;
+      product_valid <= factor_valid;
     end
   end
 
   always_ff @(posedge product_clock or negedge rst_n) begin
     if (!rst_n) begin
       product_tag <= '0;
+      product_last <= 1'b0;
       product1 <= 32'd0;
       product2 <= 32'd0;
       product3 <= 32'd0;
@@ -420,13 +470,14 @@ module csync_fft_engine
       product_half <= 32'd0;
       product_scaled <= 32'd0;
     end else begin
-      product_tag <= difference_tag;
+      product_tag <= factor_tag;
+      product_last <= factor_last;
       product1 <= full_product1[31:0];
       product2 <= full_product2[31:0];
       product3 <= full_product3[31:0];
       product4 <= full_product4[31:0];
-      product_half <= half_word;
-      product_scaled <= {difference_real[15:0], difference_imag[15:0]};
+      product_half <= factor_half;
+      product_scaled <= {factor_right3, factor_right4};
     end
   end
 
@@ -434,7 +485,6 @@ module csync_fft_engine
   // Rounding and write stage
   // --------------------------------------------------------------------------
 
-  logic        product_last;
   logic [32:0] rounding;
   logic [32:0] total_real;
   logic [32:0] total_imag;
@@ -443,13 +493,10 @@ module csync_fft_engine
   logic [8:0]  product_lower;
   logic [8:0]  product_upper;
 
-  assign product_last = (product_tag.stage == LAST_STAGE);
   assign rounding = product_last ? 33'd0 : 33'd32768;
 
   assign total_real = {product1[31], product1} + {product2[31], product2} + rounding;
-  assign total_imag = {product3[31], product3}
-                    + (product_last ? {product4[31], product4} : ~{product4[31], product4})
-                    + (product_last ? 33'd0 : 33'd32769);
+  assign total_imag = {product3[31], product3} + {product4[31], product4} + rounding;
 
   assign lower_word = product_last ? product_scaled : {total_real[31:16], total_imag[31:16]};
   assign product_swap = ^product_tag.butterfly;

@@ -133,14 +133,36 @@ module csync_tracker
   // --------------------------------------------------------------------------
 
   estimate_t          tracked;
+  logic signed [25:0] range_difference;
+  logic signed [15:0] phase_difference;
   logic signed [25:0] range_error;
   logic signed [15:0] phase_error;
+  logic               error_clock;
   logic [11:0]        fine_scaled;
 
-  assign tracked     = cfg.track_channel ? estimate1 : estimate0;
-  assign range_error = 26'({tracked.bin, 15'd0}) + 26'($signed(tracked.fraction)) - 26'(cfg.target_range);
-  assign phase_error = tracked.phase - cfg.target_phase;
-  assign fine_scaled = 12'({timing[7:0], 4'd0}) - 12'(timing[7:0]);
+  assign tracked          = cfg.track_channel ? estimate1 : estimate0;
+  assign range_difference = 26'({tracked.bin, 15'd0}) + 26'($signed(tracked.fraction)) - 26'(cfg.target_range);
+  assign phase_difference = tracked.phase - cfg.target_phase;
+  assign fine_scaled      = 12'({timing[7:0], 4'd0}) - 12'(timing[7:0]);
+
+  // The errors are registered when the estimates land so that the static
+  // hclk settings reach only these flops and not the multiplier behind them.
+  csync_clock_gate u_error_gate (
+    .clk         (clk),
+    .enable      (estimator_done),
+    .test_enable (scan_en),
+    .gclk        (error_clock)
+  );
+
+  always_ff @(posedge error_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      range_error <= '0;
+      phase_error <= '0;
+    end else begin
+      range_error <= range_difference;
+      phase_error <= phase_difference;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Serial multiplier, signed 32-bit by unsigned 16-bit

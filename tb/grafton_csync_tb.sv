@@ -641,7 +641,7 @@ module grafton_csync_tb;
     tracker_config.gain_integral = static_values[6][31:16];
     tracker_config.target_range = static_values[7][23:0];
     tracker_config.target_phase = static_values[8][15:0];
-    window_offset = static_values[0][6:0] > 113 ? 113 : int'(static_values[0][6:0]);
+    window_offset = static_values[0][6:0] > 110 ? 110 : int'(static_values[0][6:0]);
   endfunction
 
   function automatic void static_defaults();
