@@ -27,7 +27,7 @@ The findings and their cover are listed in the following table.
      - high
      - ``pm_stop_ack`` depends only on the core pipeline being idle. The handshake is held in flops and
        completes after hclk restarts.
-     - ``+test=review_r1``
+     - ``+test=review_stop``
    * - R2
      - Chirp start and samples cross with phase-dependent delay, so the replica restarts one sample early or
        late. A start seen during a stop was taken as fresh at restart, and a clk_adc stop inside a window
@@ -36,14 +36,16 @@ The findings and their cover are listed in the following table.
      - Event and samples are stamped on a free-running core counter, the replica is pre-advanced by the
        measured offset, the chirp-start synchronizer runs on the ungated clock, starts during a stop are
        counted missed, late or gapped windows are abandoned.
-     - ``+test=workload`` (offsets vary over chirps, results exact), ``+test=review_r2``
+     - ``+test=workload`` (offsets vary over chirps, results exact), ``+test=review_stop`` (core stop across a
+       chirp start), ``+test=review_window`` (clk_adc stop inside a window)
    * - R3
      - A software core reset just before the clk_ref edge that loads the tracker words cleared the request
        and the held data at once, leaving old, new, reset or unknown values on the chirp outputs.
      - high
      - A reset reaches a far domain only as a synchronized request; held data are not reset; the near end
        restarts with its request low and waits for the acknowledge to fall.
-     - ``+test=reset_sweep``
+     - ``+test=reset_sweep`` (four reset points around the words transfer over two runs, not yet every
+       cycle of each transfer: open)
    * - R4
      - Samples accepted at a core stop were lost at restart, and samples written after the gate closed were
        read ahead of fresh ones.
@@ -87,14 +89,16 @@ The findings and their cover are listed in the following table.
      - high
      - The replica takes each chirp's fine delay, frequency and phase words, switching on the same chirp as
        the synthesizer (chirp identifier carried with the chirp-start event).
-     - model closed-loop check (model/check_model.py), ``+test=tracker``
+     - model closed-loop check (model/check_model.py); tracker words and chirp intervals checked exactly in
+       the tracking runs (``+test=stop_restart``, ``+test=resets +large_step``). The replica's switch on the
+       matching chirp is seen only through estimates staying within tolerance, not checked exactly: open
    * - C2
      - One missing sample inside a window at 25 MS/s gives a gap of six core cycles, which the rule of "more
        than six" kept. The replica was then 40 ns out for the rest of the window.
      - high
      - A window is abandoned when two samples are more than four core cycles apart (nominal 3, 2 to 4 with
        synchronizer jitter, one missing sample 5 to 7).
-     - ``+test=review_r2`` (one-cycle ``adc_valid`` gap)
+     - ``+test=review_window`` (one-cycle ``adc_valid`` gap)
    * - C3
      - With the core stopped, software writes ENABLE 1 then 0. The core never sees the 1, ACTIVE never
        falls, and PENDING stays set, so every static write gets ERROR until ``rst_n``.
