@@ -442,5 +442,5 @@ than the ring needs, so the ring sets the height and 1.5:1 sets the width: the c
 and the die 2,117.38 by 1,419.84 um. Utilization after placement is then 38.5%, below the 45% of the
 requirements. This choice is open until RTL freeze, when the outline is fixed.
 
-The core reset reaches 5,614 flops. After placement its recovery path at ss has 7.1 ns of slack in the
+The core reset reaches 5,836 flops. After placement its recovery path at ss has 6.8 ns of slack in the
 13.333 ns cycle, with ideal clocks.

@@ -46,4 +46,22 @@ with the ring. That miss is listed in signoff/pending. ``signoff run --early`` o
 lock, taps, sdc, constrained and exceptions (SIGNOFF PARTIAL), and the floorplan check passed its other seven
 checks and refused the damaged copy of tests/cases/bad_floorplan.py.
 
+Run C (commit bc57154) followed the fix: the butterfly's multipliers start from a register stage of their
+own, and the tracker registers its errors. Synthesis gave 51,780 cells (the stage-8 select in front of the
+new registers replaced wider muxes behind them). The summary of run C:
+
+.. code-block:: text
+
+   setup WNS (ns)             -0.014
+   setup TNS (ns)             -0.023
+   hold WNS (ns)              0.449
+   setup endpoints failing    2
+   hold endpoints failing     0
+
+The two failing endpoints are ``u_fft_engine.product4[29]`` and its neighbour: the Booth multiplier alone from
+``factor_right4`` arrives at 12.24 ns, against 12.23 ns after the 0.705 ns setup of the scan flop. That is
+within the 5% of the period set for this stage; the clock tree and post-tree repair come next. Utilization
+after placement is 36.8%, and the floorplan check passes its seven other checks with utilization listed as
+a miss. ``signoff run --early`` passed lock, placement (taps), constrained, sdc and exceptions again.
+
 Not run yet: clock trees, routing, extraction, and every check that needs them.

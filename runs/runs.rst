@@ -49,3 +49,13 @@ blank until the design is routed. Area is the standard-cell area without the mac
      -
      - 413,945 (before repair)
      - placement.rst
+   * - placement C, multiplier operands registered
+     - bc57154
+     - detailed placement
+     - -0.014
+     - -0.023
+     - +0.449
+     -
+     -
+     - 411,750 (before repair)
+     - placement.rst
