@@ -35,6 +35,21 @@ signoff/pending and runs/.
 | Static IR drop | 3% per rail | not run | |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 14 of 20 (commit 86f382e) | runs/bench.rst |
 
+Known open points, each found by a test, a probe or reading, and none yet fixed:
+
+- The run tag in each FIFO entry is one bit. If clk_adc stops just after accepting a sample and the core then
+  passes two run boundaries (two stops or resets) before clk_adc runs again, that one sample is delivered as
+  current. A directed unit test reproduced it; a wider run number would close it.
+- At a converter clock of 2:1, samples arrive two core cycles apart, so one missing sample leaves a gap of 4,
+  which the window's gap rule (more than 4) does not catch. At the specified 25 MS/s it is caught.
+- The reset sweep of review finding R3 covers four reset points around the words transfer, not every cycle of
+  each transfer, and the replica's switch to new words on the matching chirp is not checked exactly.
+- The testbench runs in Verilator's two-state simulation, so its checks for unknown outputs see nothing; the
+  four-state Icarus run is not written yet.
+- The event stamp in the clock controller and the mixer's output registers load under plain enables, because
+  those two units have no ``scan_en`` port; every other register bank with an enable is clock gated.
+- Nine mutants survive (runs/bench.rst); the bars are met, and each still wants a better test.
+
 ## Tools
 
 The project needs the `signoff` command installed on the machine, which is the project's sign-off: only its
