@@ -10,6 +10,7 @@ module csync_clock_ctrl (
   input  logic        clk_ref,
   input  logic        scan_clk,
   input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic        rst_n,
 
   // Power manager
@@ -295,15 +296,28 @@ module csync_clock_ctrl (
     if (!rst_free_n) begin
       toggle_seen <= 1'b0;
       chirp_event <= 1'b0;
-      event_stamp <= 16'd0;
-      event_id    <= 2'd0;
     end else begin
       toggle_seen <= toggle_synced;
       chirp_event <= toggle_change;
-      if (toggle_change) begin
-        event_stamp <= cycle_count_next;
-        event_id    <= chirp_applied_id;
-      end
+    end
+  end
+
+  logic event_clk;
+
+  csync_clock_gate u_event_gate (
+    .clk         (clk_free),
+    .enable      (toggle_change),
+    .test_enable (scan_en),
+    .gclk        (event_clk)
+  );
+
+  always_ff @(posedge event_clk or negedge rst_free_n) begin
+    if (!rst_free_n) begin
+      event_stamp <= 16'd0;
+      event_id    <= 2'd0;
+    end else begin
+      event_stamp <= cycle_count_next;
+      event_id    <= chirp_applied_id;
     end
   end
 

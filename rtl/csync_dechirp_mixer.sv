@@ -5,6 +5,7 @@
 module csync_dechirp_mixer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        nco_valid,
   input  logic        nco_first,
   input  logic [11:0] nco_cos,
@@ -79,21 +80,38 @@ module csync_dechirp_mixer (
   // Output registers
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic channel0_clk;
+  logic channel1_clk;
+
+  csync_clock_gate u_channel0_gate (
+    .clk         (clk),
+    .enable      (nco_valid),
+    .test_enable (scan_en),
+    .gclk        (channel0_clk)
+  );
+
+  csync_clock_gate u_channel1_gate (
+    .clk         (clk),
+    .enable      (second),
+    .test_enable (scan_en),
+    .gclk        (channel1_clk)
+  );
+
+  always_ff @(posedge channel0_clk or negedge rst_n) begin
     if (!rst_n) begin
       mix_i0 <= '0;
       mix_q0 <= '0;
-    end else if (nco_valid) begin
+    end else begin
       mix_i0 <= real_part[23:8];
       mix_q0 <= imaginary_part[23:8];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge channel1_clk or negedge rst_n) begin
     if (!rst_n) begin
       mix_i1 <= '0;
       mix_q1 <= '0;
-    end else if (second) begin
+    end else begin
       mix_i1 <= real_part[23:8];
       mix_q1 <= imaginary_part[23:8];
     end

@@ -95,6 +95,7 @@ module grafton_csync
     .clk_ref          (clk_ref),
     .scan_clk         (scan_clk),
     .scan_mode        (scan_mode),
+    .scan_en          (scan_en),
     .rst_n            (rst_n),
     .pm_stop_req      (pm_stop_req),
     .pm_stop_ack      (pm_stop_ack),
@@ -279,6 +280,7 @@ module grafton_csync
   csync_dechirp_mixer u_dechirp_mixer (
     .clk       (clk_gated),
     .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
     .nco_valid (nco_valid),
     .nco_first (nco_first),
     .nco_cos   (nco_cos),

@@ -38,3 +38,10 @@ survivors are:
 
 These are open: each needs a better test, and the design stays as it is. Coverage (not yet required) reached
 the 90% bars of lines and branches in the first run.
+
+After the event stamp and the mixer outputs were clock gated (the commit that gave both units a ``scan_en``
+port), the mutation check drew partly new mutants and caught 26 of 30 and 15 of 20, which passes. Its
+survivors are the stored replica bit and the latency term above, ``u_rx_capture.tag_q`` and
+``u_chirp_nco.first_q`` never reset, and in control logic ``overrun[5]``, ``run_active_q``, ``chirp_start``,
+the coefficient address range check and ``pending``. The testbench figures were unchanged
+(update_cycles 4780, missed_chirps 0, resume 11,256 and 14,523 cycles).

@@ -46,8 +46,6 @@ Known open points, each found by a test, a probe or reading, and none yet fixed:
   each transfer, and the replica's switch to new words on the matching chirp is not checked exactly.
 - The testbench runs in Verilator's two-state simulation, so its checks for unknown outputs see nothing; the
   four-state Icarus run is not written yet.
-- The event stamp in the clock controller and the mixer's output registers load under plain enables, because
-  those two units have no ``scan_en`` port; every other register bank with an enable is clock gated.
 - Nine mutants survive (runs/bench.rst); the bars are met, and each still wants a better test.
 
 ## Tools
