@@ -64,4 +64,16 @@ within the 5% of the period set for this stage; the clock tree and post-tree rep
 after placement is 36.8%, and the floorplan check passes its seven other checks with utilization listed as
 a miss. ``signoff run --early`` passed lock, placement (taps), constrained, sdc and exceptions again.
 
+Run D is .ci/run in a clean clone of commit 7b5fd09 with an empty HOME, after the event stamp and the mixer
+outputs were clock gated (51,698 cells). It met setup at ss after placement, and passed every CI step in
+899 s:
+
+.. code-block:: text
+
+   setup WNS (ns)             0.033
+   setup TNS (ns)             0.000
+   hold WNS (ns)              0.465
+   MISS utilization (listed in signoff/pending as floorplan_utilization): 0.363 outside (0.45, 0.55)
+   PASS check_floorplan: 0 of 8 checks failed
+
 Not run yet: clock trees, routing, extraction, and every check that needs them.

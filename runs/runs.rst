@@ -59,3 +59,13 @@ blank until the design is routed. Area is the standard-cell area without the mac
      -
      - 411,750 (before repair)
      - placement.rst
+   * - placement D, in a clean clone by .ci/run
+     - 7b5fd09
+     - detailed placement
+     - +0.033
+     - 0.000
+     - +0.465
+     -
+     -
+     - 411,340 (before repair)
+     - placement.rst

@@ -15,25 +15,25 @@ tracker column on the west side, and the buses on the south edge.
 
 ## Status
 
-The design is **not signed off**. It has been placed, not routed. The figures below come from commit bc57154
-(RTL, testbench and placement run C of the flow) unless a row names another run. Open items are listed in
+The design is **not signed off**. It has been placed, not routed. The figures below come from commit 7b5fd09
+(RTL, testbench, and placement run D of the flow in a clean clone) unless a row names another run. Open items are listed in
 signoff/pending and runs/.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock at ss_100C_1v60 with 5% OCV | 13.333 ns, setup met | WNS -0.014 ns, TNS -0.023 ns after placement (ideal clocks) | runs/placement.rst |
-| Hold at ss and ff | met | +0.449 ns at ss after placement (ideal clocks); ff not run | runs/placement.rst |
+| Clock at ss_100C_1v60 with 5% OCV | 13.333 ns, setup met | WNS +0.033 ns, TNS 0 after placement (ideal clocks) | runs/placement.rst |
+| Hold at ss and ff | met | +0.465 ns at ss after placement (ideal clocks); ff not run | runs/placement.rst |
 | Update latency | at most 6,000 core cycles | 4,780 | testbench workload |
 | Missed chirps in the workload | 0 | 0 | testbench workload |
 | Estimates resume after a core restart | within 2 intervals | 1.50 intervals from the first chirp start, 1.94 from the restart instant | testbench stop_restart |
 | Clock stop and restart | no lost or repeated sample, no register changed | passes | testbench stop_restart |
-| Cells | about 36,000 (limit 72,000) | 51,780 at TAPS = 16 (54,313 at the first synthesis) | runs/first_synthesis.rst |
-| Starting utilization | 45% | 36.8% after placement (ring-limited, pending) | runs/placement.rst |
+| Cells | about 36,000 (limit 72,000) | 51,698 at TAPS = 16 (54,313 at the first synthesis) | runs/first_synthesis.rst |
+| Starting utilization | 45% | 36.3% after placement (ring-limited, pending) | runs/placement.rst |
 | Outline | about 1.5:1, long side south | 2,117.38 x 1,419.84 um, 1.49:1 | runs/placement.rst |
 | Skew, insertion delay | 0.6 ns, 3.5 ns | not built yet (no clock tree) | |
-| Recovery and removal | met at ss and ff | core reset recovery +6.8 ns at ss after placement (ideal clocks); ff not run | runs/placement.rst |
+| Recovery and removal | met at ss and ff | core reset recovery +6.8 ns at ss after placement run C (ideal clocks); ff not run | runs/placement.rst |
 | Static IR drop | 3% per rail | not run | |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 14 of 20 (commit 86f382e) | runs/bench.rst |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | runs/bench.rst |
 
 Known open points, each found by a test, a probe or reading, and none yet fixed:
 
