@@ -439,7 +439,7 @@ The outline is derived as follows. Each SRAM is 479.78 by 397.5 um. The ring of 
 413,945 um2 of standard cells and taps, 45% utilization of the area outside the macros and their halos would
 need 954,732 um2 of free area, a core of 2,551,415 um2, and at 1.5:1 a core height of 1,302.88 um. That is less
 than the ring needs, so the ring sets the height and 1.5:1 sets the width: the core is 2,097.14 by 1,398.08 um
-and the die 2,117.38 by 1,419.84 um. Utilization after placement is then 38.5%, below the 45% of the
+and the die 2,117.38 by 1,419.84 um. Utilization after placement is then 36.3% (runs/placement.rst, run D), below the 45% of the
 requirements. This choice is open until RTL freeze, when the outline is fixed.
 
 The core reset reaches 5,836 flops. After placement its recovery path at ss has 6.8 ns of slack in the
