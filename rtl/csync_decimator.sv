@@ -11,12 +11,14 @@ module csync_decimator #(
   input  logic [16*TAPS-1:0] coefficients,
   input  logic               mix_valid,
   input  logic               mix_first,
+  input  logic               chirp_abort,
   input  logic [15:0]        mix_i0,
   input  logic [15:0]        mix_q0,
   input  logic [15:0]        mix_i1,
   input  logic [15:0]        mix_q1,
   output logic               dec_valid,
   output logic               dec_first,
+  output logic               dec_abort,
   output logic [15:0]        dec_i0,
   output logic [15:0]        dec_q0,
   output logic [15:0]        dec_i1,
@@ -63,6 +65,17 @@ module csync_decimator #(
   logic       fourth;
   logic       pending_first;
 
+  // An abandon reaches the receive side's output at least one cycle after
+  // that chirp's first sample and at least one cycle before the next chirp's
+  // first sample. Delayed by the six cycles from a first sample to clear_q
+  // (three in the replica, two in the mixer and one in clear_q), it falls
+  // after the abandoned chirp's clear_q and before the next one's. It then
+  // cancels a first output that is still to come, which would otherwise open
+  // a window after the abandon with nothing to close it.
+  logic [5:0] abort_line;
+  logic       abort_aligned;
+
+  assign abort_aligned = abort_line[5];
   assign clear       = mix_valid & mix_first;
   assign input_phase = mix_first ? 2'd0 : phase;
 
@@ -78,13 +91,17 @@ module csync_decimator #(
       pending_first  <= 1'b0;
       dec_valid      <= 1'b0;
       dec_first      <= 1'b0;
+      dec_abort      <= 1'b0;
+      abort_line     <= '0;
     end else begin
+      abort_line <= {abort_line[4:0], chirp_abort};
+      dec_abort  <= abort_aligned;
       second    <= mix_valid;
       third     <= second;
       fourth    <= third;
       clear_q   <= clear;
       dec_valid <= fourth & shift;
-      dec_first <= fourth & shift & pending_first;
+      dec_first <= fourth & shift & pending_first & ~abort_aligned;
       if (mix_valid) begin
         phase       <= input_phase + 2'd1;
         input_shift <= (input_phase == 2'd3);
@@ -94,7 +111,7 @@ module csync_decimator #(
       end
       if (clear_q) begin
         pending_first <= 1'b1;
-      end else if (fourth & shift) begin
+      end else if ((fourth & shift) | abort_aligned) begin
         pending_first <= 1'b0;
       end
     end

@@ -17,6 +17,7 @@ module csync_frame_buffer (
   input  logic [15:0] dec_i1,
   input  logic [15:0] dec_q1,
   input  logic        chirp_abort,
+  input  logic        dec_abort,
 
   // Capture status
   output logic        window_complete,
@@ -75,8 +76,12 @@ module csync_frame_buffer (
   assign current_index = dec_first ? 10'd0 : output_index;
   assign sample_position = current_index - {3'b000, window_offset};
 
-  assign window_opening = dec_valid & dec_first & ~chirp_abort & ~capture_owned;
-  assign sample_accepted = window_opening | (dec_valid & ~dec_first & window_open & ~chirp_abort);
+  // dec_abort is the abandon delayed to the decimator's output, so a first
+  // output that was already on its way when the chirp was abandoned opens
+  // no window, or has the window closed again, a few cycles later.
+  assign window_opening = dec_valid & dec_first & ~chirp_abort & ~dec_abort & ~capture_owned;
+  assign sample_accepted = window_opening
+                         | (dec_valid & ~dec_first & window_open & ~chirp_abort & ~dec_abort);
   assign capture_store = sample_accepted & (current_index >= {3'b000, window_offset});
   assign capture_last = capture_store & (sample_position == 10'(FRAME_LENGTH - 1));
 
@@ -88,10 +93,10 @@ module csync_frame_buffer (
       window_complete <= 1'b0;
       capture_select <= 1'b0;
     end else begin
-      buffer_miss <= dec_valid & dec_first & ~chirp_abort & capture_owned;
+      buffer_miss <= dec_valid & dec_first & ~chirp_abort & ~dec_abort & capture_owned;
       window_complete <= capture_last;
 
-      if (chirp_abort || capture_last) begin
+      if (chirp_abort || dec_abort || capture_last) begin
         window_open <= 1'b0;
       end else if (dec_valid && dec_first) begin
         window_open <= ~capture_owned;

@@ -299,6 +299,7 @@ module grafton_csync
 
   logic        dec_valid;
   logic        dec_first;
+  logic        dec_abort;
   logic [15:0] dec_i0;
   logic [15:0] dec_q0;
   logic [15:0] dec_i1;
@@ -313,12 +314,14 @@ module grafton_csync
     .coefficients (coefficients),
     .mix_valid    (mix_valid),
     .mix_first    (mix_first),
+    .chirp_abort  (chirp_abort),
     .mix_i0       (mix_i0),
     .mix_q0       (mix_q0),
     .mix_i1       (mix_i1),
     .mix_q1       (mix_q1),
     .dec_valid    (dec_valid),
     .dec_first    (dec_first),
+    .dec_abort    (dec_abort),
     .dec_i0       (dec_i0),
     .dec_q0       (dec_q0),
     .dec_i1       (dec_i1),
@@ -362,6 +365,7 @@ module grafton_csync
     .dec_i1                  (dec_i1),
     .dec_q1                  (dec_q1),
     .chirp_abort             (chirp_abort),
+    .dec_abort               (dec_abort),
     .window_complete         (window_complete),
     .capture_busy            (capture_busy),
     .buffer_miss             (buffer_miss),

@@ -118,18 +118,65 @@ match. In a local run of the same two sweeps with a probe inside the design (not
 fell at every cycle from 1 to 14 after the words post, and four fell before it, so no post was made. Both
 acknowledges had returned low 13 and 14 cycles after the post.
 
-Open finding
-============
+Abandoned window: fault and fix
+===============================
 
-The pending test found that the capture window can stay open with the core disabled. If ENABLE is cleared a few
-cycles after the core takes a chirp event, the rx side abandons the chirp before the decimator's first output
-reaches the frame buffer, and that output then opens the window, which nothing closes. In a local ahb run with
-a probe inside the design, the abandon came at core cycle 15,036, the first decimated output at 15,037, and the
-window was still open 400 us later. ACTIVE stays high and every static write gets ERROR until a core reset or a
-new enable. The test clears it with a core reset and notes it, so the run passes with the finding open:
+The pending test found that the capture window could stay open with the core disabled. If ENABLE was cleared a
+few cycles after the core took a chirp event, the rx side abandoned the chirp before the decimator's first
+output reached the frame buffer, and that output then opened the window, which nothing closed. In a local ahb
+run with a probe inside the design, the abandon came at core cycle 15,036, the first decimated output at
+15,037, and the window was still open 400 us later. ACTIVE stayed high and every static write got ERROR until a
+core reset or a new enable.
+
+The fix is in the decimator and the frame buffer. The abandon is delayed by the six cycles from a first sample
+to the decimator's clear (three in the replica, two in the mixer, one in the clear register). An abandon comes
+at least one cycle after its chirp's first sample and at least one cycle before the next chirp's, so the
+delayed copy falls after the abandoned chirp's clear and before the next one's. It cancels the first output
+still to come, and the frame buffer closes or refuses a window on it as on the abandon itself.
+
+The ahb test no longer resets the core at this point: ACTIVE must fall on its own, and static writes must be
+accepted after it. On the RTL before the fix the run now fails, and after it all twelve runs pass
+(``signoff run signoff/grafton_csync.toml --only lock,design,bench``, each on its own output folder):
 
 .. code-block:: text
 
-   [204040.4 ns] STATUS 00000001: ACTIVE stays high after the enable dropped at a chirp event; core reset
+   before:  fail run/test=ahb,seed=16: BENCH FAIL, after: [204040.4 ns] ERROR: STATUS 00000001:
+            ACTIVE stays high after the enable dropped at a chirp event
+   after:   PASS  bench        19 of 19 items passed, 86 s
+
+Scan outputs in the bench
+=========================
+
+The ahb run used to expect ``scan_out`` to equal ``scan_in`` in scan mode, which holds for the RTL's placeholder
+and the synthesized netlist but not for the stitched chains of the final netlist, so gatesim failed there. The
+run now shifts a pattern and its complement for 512 ``scan_clk`` cycles each, longer than any chain (426
+flops at most), and expects each to come out whole on all sixteen outputs. This holds for the placeholder and
+for the chains alike, and it catches the placeholder mutant (``scan_in[11]`` stuck at 0 in the ``scan_out``
+gate) that the first form of the change let survive.
+
+With both changes, ``make test`` (lock, design, bench, coverage, mutants; ``-j 10``) passed on the working tree
+that adds this section:
+
+.. code-block:: text
+
+   PASS  bench        19 of 19 items passed, 100 s
+   PASS  coverage     lines 98.736% (1406 of 1424), branches 97.806% (624 of 638)
+   PASS  mutants      all modules 28 of 30, control logic 19 of 20
+
+The survivors of that draw are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no test at the outputs sees it
+   * - ``u_chirp_nco.next_set[106]`` stuck at 1 (all)
+     - the replica's start phase moves by 2^-22 cycle, below the phase table's resolution (above)
+   * - tracker latency count, ``state == POST_RESULT`` stuck at 0 (all)
+     - differs only when a second window completes before the first result is posted (above)
+   * - ``~dec_abort`` stuck at 0 in ``u_frame_buffer.buffer_miss`` (control)
+     - the mutant removes every buffer miss. A miss needs a window to open on the buffer that the engine still
+       owns, which takes processing longer than two chirp intervals; processing takes 4,818 cycles of the
+       7,500 in one interval, so no run reaches it. It stays listed as a weakness of the bench.
 
 Not run here: the gate-level runs of the bench and the four-state run.

@@ -2748,9 +2748,8 @@ module grafton_csync_tb;
     end
 
     // The window's first decimated output can reach the frame buffer after
-    // the abandon, which leaves the window and ACTIVE high with the core
-    // disabled (open). A core reset clears them, and static writes are then
-    // accepted again.
+    // the abandon. It must open no window, so ACTIVE falls on its own and
+    // static writes are accepted again, with no core reset.
     status = 32'h7;
     for (int index = 0; index < 50 && status[2:0] != 3'b000; index++) begin
       reg_read(REG_STATUS, status);
@@ -2759,23 +2758,7 @@ module grafton_csync_tb;
       end
     end
     if (status[2:0] != 3'b000) begin
-      note($sformatf("STATUS %h: ACTIVE stays high after the enable dropped at a chirp event; core reset",
-                     status));
-      bus_acquire();
-      transfer_count = 0;
-      queue_transfer(1'b1, REG_CTRL, CTRL_CORE_RESET, 3'd2);
-      for (int index = 0; index < 4; index++) begin
-        queue_transfer(1'b0, REG_STATUS, 32'h0, 3'd2);
-      end
-      queue_transfer(1'b1, REG_CTRL, 32'h0, 3'd2);
-      bus_run();
-      bus_release();
-      for (int index = 0; index < 20 && status[2:0] != 3'b000; index++) begin
-        reg_read(REG_STATUS, status);
-      end
-      if (status[2:0] != 3'b000) begin
-        fail($sformatf("STATUS %h after a core reset with the core disabled", status));
-      end
+      fail($sformatf("STATUS %h: ACTIVE stays high after the enable dropped at a chirp event", status));
     end
     reg_write_locked(REG_TRACK_KT, static_values[5], 1'b0);
   endtask
@@ -2856,12 +2839,21 @@ module grafton_csync_tb;
       fail("pm_stop_ack still high 20 scan_clk cycles after the request fell in scan mode");
     end
 
-    // scan_out follows scan_in only in scan mode
-    for (int index = 0; index < 16; index++) begin
-      pattern = 16'h0001 << index;
-      check_scan_out(pattern, pattern);
-      check_scan_out(~pattern, ~pattern);
+    // In shift (scan_en 1) each scan_out follows its scan_in through its
+    // chain. Chain lengths are not known here, so a pattern held for 512
+    // scan_clk cycles, longer than any chain, must come out whole; then its
+    // complement, so that every bit is seen at 0 and at 1.
+    scan_en = 1'b1;
+    pattern = 16'hA5C3;
+    for (int phase = 0; phase < 2; phase++) begin
+      scan_in = pattern;
+      repeat (512) @(negedge scan_clk);
+      if (scan_out !== pattern) begin
+        fail($sformatf("scan_out %h after 512 shift cycles of scan_in %h", scan_out, pattern));
+      end
+      pattern = ~pattern;
     end
+    scan_en = 1'b0;
     bus_acquire();
     rst_n = 1'b0;
     #20;

@@ -43,21 +43,18 @@ The measured figures are listed in the following table.
 | No unknown output after reset | none | none in 45,595 clock edges with the core idle | scripts/reset_xcheck.sh on the synthesized netlist |
 | Scan shift | every chain | 16 chains, 5,836 flops pass on the final netlist | flow/scan_shift.py, run I |
 | Cells | about 36,000 (limit 72,000) | 51,698 at TAPS = 16 | runs/first_synthesis.rst |
-| Coverage | 90% of lines and branches | 98.73% and 97.81% | runs/bench.rst |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30 and 20 of 20 (26 of 30 in the sign-off run's draw) | runs/bench.rst, signoff run |
+| Coverage | 90% of lines and branches | 98.74% and 97.81% | runs/bench.rst, make test |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20 | runs/bench.rst, make test |
 
 Known open points, each found by a test, a probe or reading:
 
-- With the core disabled a few cycles after a chirp event is taken, the abort reaches the frame buffer before
-  the decimator's first output, which then opens a capture window that nothing closes. ACTIVE stays 1 and
-  static writes get ERROR until a core reset or a new enable (runs/bench.rst). This needs an RTL change,
-  which comes before RTL freeze.
 - The run tag in each FIFO entry is one bit. If clk_adc stops just after accepting a sample and the core then
   passes two run boundaries (two stops or resets) before clk_adc runs again, that one sample is delivered as
   current. A directed unit test reproduced it; a wider run number would close it.
 - At a converter clock of 2:1, samples arrive two core cycles apart, so one missing sample leaves a gap of 4,
   which the window's gap rule (more than 4) does not catch. At the specified 25 MS/s it is caught.
-- Three mutants survive, each with no output that a test could see (runs/bench.rst).
+- Three mutants survive in the latest draw, each with no output that a test reaches (runs/bench.rst); one of
+  them shows that no run makes a buffer miss.
 - The testbench runs in Verilator's two-state simulation. The four-state run (scripts/reset_xcheck.sh, Icarus)
   covers reset with the core idle only, so unknown outputs during clock stops are not checked, and the
   stop and restart check fails on that figure and on the figures the testbench does not print yet.
