@@ -70,8 +70,16 @@ module csync_frame_buffer (
   logic       capture_select;
   logic       capture_owned;
 
-  // Offsets above the limit act as the limit
-  assign window_offset = (window > WINDOW_LIMIT) ? WINDOW_LIMIT : window;
+  // Offsets above the limit act as the limit. The offset is static while
+  // the core runs, and a core-clock copy ends its crossing at one register,
+  // so that the capture control is timed within the core clock.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_offset <= '0;
+    end else begin
+      window_offset <= (window > WINDOW_LIMIT) ? WINDOW_LIMIT : window;
+    end
+  end
 
   assign current_index = dec_first ? 10'd0 : output_index;
   assign sample_position = current_index - {3'b000, window_offset};
