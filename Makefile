@@ -110,7 +110,7 @@ place: $(OUT)/reports/3_4_detail_place.summary
 $(OUT)/3_1_scan.odb: $(call sha,$(OUT)/2_5_pdn.odb flow/scan_replace.py)
 	$(call stage,3_1_scan,$(ODB_PY) flow/scan_replace.py)
 
-$(OUT)/3_2_global_place.odb: $(call sha,$(OUT)/3_1_scan.odb $(SDC_FUNC) flow/global_place.tcl flow/common.tcl)
+$(OUT)/3_2_global_place.odb: $(call sha,$(OUT)/3_1_scan.odb $(SDC_FUNC) flow/global_place.tcl flow/unit_fence.tcl flow/common.tcl)
 	$(call stage,3_2_global_place,$(OPENROAD) flow/global_place.tcl)
 
 $(OUT)/3_3_stitch.odb: $(call sha,$(OUT)/3_2_global_place.odb flow/scan_stitch.py)

@@ -12,14 +12,14 @@ file mkdir $reports
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
 
-# Three rounds bound the run time of a first pass that starts from global
-# routes with overflow; what is left stands in the router's report.
+# The router's own limit of rounds is kept below its default of 64: a run
+# from clean global routes settles well within 24, and one that has not by
+# then will not, and shows its violations in the report.
 detailed_route \
   -output_drc $reports/5_2_route_drc.rpt \
-  -droute_end_iter 3 \
+  -droute_end_iter 24 \
   -verbose 1
 
-# The first pass reports antennas and leaves their repair to the next.
 check_antennas -report_file $reports/5_2_antennas.rpt
 
 write_stage 5_2_route

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_SCRIPTS)/common.tcl
+source $::env(FLOW_SCRIPTS)/unit_fence.tcl
 
 read_physical_views
 read_timing_views
@@ -29,12 +30,19 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$ma
 # Every port that switches gets its own buffer at the pin.
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 
+make_unit_fence
+# Timing-driven placement keeps none of its trial repairs: a buffer that it
+# inserted would belong to no group and be pushed out of the west fence into
+# the ring's channels (run J's first trial, 2,141 overflow at the west macro
+# column). Repair follows once the fence is off.
 global_placement \
   -density 0.60 \
+  -keep_resize_below_overflow 0 \
   -pad_left 1 \
   -pad_right 1 \
   -timing_driven \
   -routability_driven
+remove_unit_fence
 
 estimate_parasitics -placement
 

@@ -38,21 +38,52 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# The first pass keeps what overflow is left after ten rounds and records it
-# in the congestion report, so that detailed routing shows where it breaks.
+# Rounds of rip-up and reroute remove the overflow. The block goes on with
+# what is left, which the congestion report records, so that the routes can
+# still be repaired and detailed routing shows where it breaks.
 global_route \
-  -congestion_iterations 10 \
+  -congestion_iterations 30 \
   -allow_congestion \
   -congestion_report_file $reports/5_1_congestion.rpt \
   -verbose
 
+proc stage_time {label start} {
+  puts [format "%s: %d s" $label [expr {[clock seconds] - $start}]]
+}
+
 # ----------------------------------------------------------------------------
-# Timing on routed estimates
+# Repair on routed estimates
 # ----------------------------------------------------------------------------
 
-# No repair here in the first pass: repair_design on the routed estimates ran
-# for over fifteen minutes without finishing its first round. The timing
-# below is reported, and the misses stand for the next pass.
+# Wires that the router bends round the macros are longer than the placement
+# estimates, so slew, load and setup are repaired again on the global
+# routes, at both corners, and the changed nets routed again. The
+# incremental routes get five rounds: with overflow left from the first
+# route, the first trial's incremental route took over twelve minutes.
+estimate_parasitics -global_routing
+puts "before repair on the global routes:"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+set start [clock seconds]
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_iterations 5 -allow_congestion \
+  -congestion_report_file $reports/5_1_congestion_design.rpt
+stage_time "repair_design on the global routes" $start
+
+set start [clock seconds]
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_iterations 5 -allow_congestion \
+  -congestion_report_file $reports/5_1_congestion_timing.rpt
+stage_time "repair_timing on the global routes" $start
+
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -64,9 +95,11 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits
 # Antennas
 # ----------------------------------------------------------------------------
 
-# Antennas are only reported in the first pass: one round of repair_antennas
-# (1,189 violations, with the SRAM inputs' gate area of the run-time LEF)
-# ran for over twenty minutes at this size without finishing.
+# The SRAM inputs carry the gate area of the run-time LEF, so nets into the
+# macros are judged too. Diodes go in with a 30% margin on the ratio.
+set start [clock seconds]
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+stage_time "repair_antennas" $start
 check_placement -verbose
 check_antennas -report_file $reports/5_1_antennas.rpt
 
