@@ -137,7 +137,11 @@ $(OUT)/5_2_route.odb: $(call sha,$(OUT)/5_1_global_route.odb flow/detail_route.t
 $(OUT)/5_3_fill.odb: $(call sha,$(OUT)/5_2_route.odb flow/fill.tcl flow/common.tcl)
 	$(call stage,5_3_fill,$(OPENROAD) flow/fill.tcl)
 
-$(OUT)/6_final.odb: $(call sha,$(OUT)/5_3_fill.odb flow/final.tcl flow/common.tcl)
+# One round of repair on extracted parasitics, routed again where it changed
+$(OUT)/5_4_eco.odb: $(call sha,$(OUT)/5_3_fill.odb $(SDC_FUNC) flow/eco.tcl flow/common.tcl)
+	$(call stage,5_4_eco,$(OPENROAD) flow/eco.tcl)
+
+$(OUT)/6_final.odb: $(call sha,$(OUT)/5_4_eco.odb flow/final.tcl flow/common.tcl)
 	$(call stage,6_final,$(OPENROAD) flow/final.tcl)
 
 $(OUT)/6_final.gds: $(call sha,$(OUT)/6_final.odb flow/stream_gds.py)

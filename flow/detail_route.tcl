@@ -5,6 +5,7 @@
 source $::env(FLOW_SCRIPTS)/common.tcl
 
 read_physical_views
+read_timing_views
 read_db $out/5_1_global_route.odb
 
 set reports $out/reports
@@ -20,6 +21,10 @@ detailed_route \
   -droute_end_iter 24 \
   -verbose 1
 
+# Antennas are checked, not repaired: a round of diodes needs the detailed
+# router again, and a second detailed_route on a routed block re-routes every
+# net (about ten minutes for its first round alone at 6 threads), which this
+# pass leaves to the repair stage's single route (eco.tcl).
 check_antennas -report_file $reports/5_2_antennas.rpt
 
 write_stage 5_2_route

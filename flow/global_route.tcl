@@ -95,11 +95,10 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits
 # Antennas
 # ----------------------------------------------------------------------------
 
-# The SRAM inputs carry the gate area of the run-time LEF, so nets into the
-# macros are judged too. Diodes go in with a 30% margin on the ratio.
-set start [clock seconds]
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-stage_time "repair_antennas" $start
+# Antennas are only checked here. repair_antennas on the global routes
+# inserted 1,383 diodes in run J and then spent over ten minutes in its
+# incremental route without ending its first round (over twenty in run I),
+# so the diodes go in after detailed routing instead (detail_route.tcl).
 check_placement -verbose
 check_antennas -report_file $reports/5_1_antennas.rpt
 

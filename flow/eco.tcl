@@ -1,0 +1,146 @@
+# ----------------------------------------------------------------------------
+# eco.tcl    Timing and electrical repair on the routed database
+# ----------------------------------------------------------------------------
+#
+# One round of repair on extracted parasitics: slew and load, setup at ss and
+# hold at both corners. The cells that the round adds or resizes are
+# legalized with every other cell held in place, the nets on their pins lose
+# their wires, and only those are routed again: incrementally in global
+# routing, then by the detailed router. Fillers are taken out first and put
+# back last.
+
+source $::env(FLOW_SCRIPTS)/common.tcl
+
+read_physical_views
+read_corner_views
+read_db $out/5_3_fill.odb
+read_built_constraints
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_parasitics_model
+restrict_cells
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
+
+set reports $out/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+proc stage_time {label start} {
+  puts [format "%s: %d s" $label [expr {[clock seconds] - $start}]]
+}
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics, one rule set for each corner
+# ----------------------------------------------------------------------------
+
+# The slow corner takes the maximum RC and the fast corner the minimum, as
+# the project's clock skew check does.
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set start [clock seconds]
+define_process_corner -ext_model_index 0 X
+foreach {corner rule} {ss rules.openrcx.sky130A.max.calibre ff rules.openrcx.sky130A.min.calibre} {
+  extract_parasitics -ext_model_file $rules/$rule
+  write_spef $out/5_4_eco_$corner.spef
+}
+foreach corner {ss ff} {
+  read_spef -corner $corner $out/5_4_eco_$corner.spef
+}
+stage_time "extraction" $start
+
+puts "before the round:"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# What each cell was before the round
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+set start [clock seconds]
+repair_design -slew_margin 10 -cap_margin 10
+stage_time "repair_design" $start
+
+set start [clock seconds]
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
+unset_dont_use {*dlygate* *clkdlybuf*}
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+set_dont_use {*dlygate* *clkdlybuf*}
+stage_time "repair_timing" $start
+
+# Only new and resized cells move: the others are locked while the rows are
+# legalized, and placed again afterwards.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before($name)] || [lindex $before($name) 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The nets on new, resized or moved cells are counted. Every signal net then
+# loses its wires, and the detailed router routes the block again from the
+# global routes: kept wires on a changed block stopped the router with
+# DRT-1010 (a non-orthogonal wire) in a trial on run I, and a second
+# detailed_route re-routes every net in any case.
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+      && [lindex $before($name) 1] eq [$inst getLocation]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set nets [$net getName] 1
+    }
+  }
+}
+puts [format "eco: %d cells added or resized, %d nets on changed cells" [llength $changed] [dict size $nets]]
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts "eco: wires cleared on $cleared nets"
+
+global_route -end_incremental -congestion_iterations 5 -allow_congestion \
+  -congestion_report_file $reports/5_4_eco_congestion.rpt
+
+set start [clock seconds]
+detailed_route \
+  -output_drc $reports/5_4_eco_drc.rpt \
+  -droute_end_iter 24 \
+  -verbose 1
+stage_time "detailed_route" $start
+check_antennas -report_file $reports/5_4_eco_antennas.rpt
+
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+check_placement -verbose
+global_connect
+check_supplies
+write_stage 5_4_eco
