@@ -442,8 +442,7 @@ channels of 60 um, a north channel of 60 um and a south channel of 100 um needs 
 3 x 397.5 + 3 x 60 + 100 = 1,472.5 um, or 1,474.24 um in whole rows. With 411,340 um2 of standard cells, 45%
 utilization of the area outside the macros and their halos would need 948,724 um2 of free area, a core of
 2,545,407 um2, and at 1.5:1 a core height of 1,302.88 um. That is less than the ring needs, so the ring sets
-the height and 1.5:1 sets the width. The outline that the routed pass uses, and that RTL freeze is to fix, is
-listed in the following table.
+the height and 1.5:1 sets the width. RTL freeze fixes this outline, which is listed in the following table.
 
 ============================  ==============================
 Item                          Value
@@ -464,4 +463,12 @@ listed in signoff/pending.
 
 The core reset reaches 5,836 flops. After placement its recovery path at ss has 6.8 ns of slack in the
 13.333 ns cycle, with ideal clocks.
+
+10.1 RTL freeze
+---------------
+
+The RTL is frozen from the commit that declares it in this section and in the README, with the outline
+above. The last change before freeze cancels a first decimated output whose chirp was abandoned, which the
+testbench's ahb run found (runs/bench.rst). From freeze on, an RTL change needs a reason from a report, a
+review finding or a failing test, and its commit gives that reason.
 

@@ -94,8 +94,8 @@ ended its first round with 73,824 violations. A first attempt with twelve rounds
 for time; the kept pass runs rounds 0 to 3 (``-droute_end_iter 3``), which ended with 23,007 violations
 (46,731 after round 2) and 833 nets over the antenna rules, in 1,936 s at 8 threads.
 
-Sign-off run
-============
+Sign-off run of run I
+=====================
 
 ``signoff run signoff/grafton_csync.toml --record`` ran on the final database, netlist and GDS of run I,
 in both modes at every corner (build/signoff/grafton_csync). Every check but drc had reported when the
@@ -129,10 +129,33 @@ were placed from a dummy outline. flow/stream_gds.py now passes an absolute path
 the cell comparison and found 463 shorts and 1,739 wires that touch the SRAMs' inner met2 at their edges,
 both left by the unfinished detailed route.
 
-What failed or went unchecked
-=============================
+What failed or went unchecked in run I
+======================================
 
 Setup and hold repair on routed estimates, antenna repair and a clean detailed route were not reached. The
 remaining overflow and the routing violations come from the west macro column, which stands between the
 west logic column and the engine; the next pass needs a floorplan that lets that traffic through (a wider
 west channel or the column's logic moved into the ring's centre), and repair on the global routes.
+
+Run J: west fence and repair on the global routes
+=================================================
+
+Run J is on the RTL of commit 36aacfb (the abandoned-window fix and the registered window offset) with the flow
+of that commit and the next one. Its cause analysis came from a trial on run I's netlist:
+
+* In run I the placer spread the decimator over the west column (10,458 um2 of its named flops), the channels
+  (8,641 um2) and the centre slot (9,847 um2): its transposed chain ran from the mixer in the west to the
+  capture registers beside the banks, so its operand and accumulator buses crossed the west macro column.
+* flow/unit_fence.tcl now puts the west units (receive chain, estimator, tracker, register file, chirp and
+  clock control) in an exclusive region over the west column for global placement only. Combinational cells
+  take the side of the nearest named cell. In the trial the fence held 39,842 cells and left 12,086 to the ring.
+* The trial's global route still left 2,141 overflow over the west macro column, with WNS -4.911 ns before
+  repair. The nets there ended on cells that timing-driven placement had added during its trial repairs: those
+  belonged to no group, so the fence pushed them into the channels beside the column. Run J keeps none of
+  those trial repairs (``-keep_resize_below_overflow 0``) and repairs once the fence is off.
+* All 13 path-delay violations of the trial came from the static window field through the offset compare
+  into the capture control (worst -3.292 ns against the 13.333 ns bound). The frame buffer now registers the
+  clamped offset on the core clock.
+* repair_design on the global routes took about five minutes. The incremental route after it, with the
+  trial's overflow left and 30 rounds allowed, ran for over twelve minutes and was stopped; the incremental
+  routes now get five rounds.

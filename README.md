@@ -16,12 +16,11 @@ pins packed under that column on the south edge.
 
 ## Status
 
-The design is **not signed off**. Its first pass has gone from RTL to a routed GDS and a `signoff run` in
-both modes, in which every check but drc had reported when the session ended; many checks fail, and each
-miss stands in signoff/pending. RTL freeze is not declared yet, because the
-testbench found an RTL fault that is still open (below). The figures come from run I
-(runs/routing.rst), on the RTL of commit 7b5fd09 and the flow of the commit that records its sign-off run,
-unless a row names another run.
+The design is **not signed off**. RTL freeze is declared: the RTL is that of commit 36aacfb, with the outline
+of the specification (section 10, 2,231.46 x 1,496.00 um die), and from freeze on an RTL change needs a reason
+from a report, a review finding or a failing test, given in its commit. The second full pass (run J in
+runs/routing.rst) is in progress; the figures below come from run I (runs/routing.rst), on the RTL of commit
+7b5fd09 and the flow of the commit that records its sign-off run, unless a row names another run.
 
 The measured figures are listed in the following table.
 
