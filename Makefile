@@ -49,7 +49,7 @@ define stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(OUT)/logs/times.log
 endef
 
-.PHONY: all test synth floorplan place cts grt route image early check-floorplan check-floorplan-bad power-sources scan-shift scan-shift-bad scan-shift-placed scan-shift-placed-bad reset-xcheck reset-xcheck-bad clock-skew clock-skew-bad check-stop-restart check-stop-restart-bad signoff own-checks ci clean FORCE
+.PHONY: all test synth floorplan place cts grt eco route image early check-floorplan check-floorplan-bad power-sources scan-shift scan-shift-bad scan-shift-placed scan-shift-placed-bad reset-xcheck reset-xcheck-bad clock-skew clock-skew-bad check-stop-restart check-stop-restart-bad signoff own-checks ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place image check-floorplan
@@ -137,15 +137,19 @@ $(OUT)/5_2_route.odb: $(call sha,$(OUT)/5_1_global_route.odb flow/detail_route.t
 $(OUT)/5_3_fill.odb: $(call sha,$(OUT)/5_2_route.odb flow/fill.tcl flow/common.tcl)
 	$(call stage,5_3_fill,$(OPENROAD) flow/fill.tcl)
 
-# One round of repair on extracted parasitics, routed again where it changed
-$(OUT)/5_4_eco.odb: $(call sha,$(OUT)/5_3_fill.odb $(SDC_FUNC) flow/eco.tcl flow/common.tcl)
-	$(call stage,5_4_eco,$(OPENROAD) flow/eco.tcl)
-
-$(OUT)/6_final.odb: $(call sha,$(OUT)/5_4_eco.odb flow/final.tcl flow/common.tcl)
+$(OUT)/6_final.odb: $(call sha,$(OUT)/5_3_fill.odb flow/final.tcl flow/common.tcl)
 	$(call stage,6_final,$(OPENROAD) flow/final.tcl)
 
 $(OUT)/6_final.gds: $(call sha,$(OUT)/6_final.odb flow/stream_gds.py)
 	$(call stage,6_gds,$(PYTHON_EXE) flow/stream_gds.py)
+
+# One round of repair on extracted parasitics, with the block routed again.
+# It is not in the route chain yet: its detailed route re-routes every net,
+# which doubles the routing time.
+eco: $(OUT)/5_4_eco.odb
+
+$(OUT)/5_4_eco.odb: $(call sha,$(OUT)/5_3_fill.odb $(SDC_FUNC) flow/eco.tcl flow/common.tcl)
+	$(call stage,5_4_eco,$(OPENROAD) flow/eco.tcl)
 
 grt: $(OUT)/reports/5_1_global_route.summary
 route: $(OUT)/6_final.gds $(OUT)/reports/6_final.summary $(OUT)/reports/6_final_ff_n40C_1v95.summary

@@ -57,9 +57,12 @@ Known open points, each found by a test, a probe or reading:
 - The testbench runs in Verilator's two-state simulation. The four-state run (scripts/reset_xcheck.sh, Icarus)
   covers reset with the core idle only, so unknown outputs during clock stops are not checked, and the
   stop and restart check fails on that figure and on the figures the testbench does not print yet.
-- A restarted `make` has been seen to redo the floorplan, global placement and later stages although their
-  inputs had not changed; the cause is not found. The results are the same, only the time is lost. The
-  stages after the clock tree of run I were therefore run by their scripts directly, with the same settings.
+- A second `make` in the same build folder redoes the floorplan and, at times, global placement, although no
+  input's content has changed. GNU make's debug output gives "update target 'build/flow/2_1_floorplan.odb'
+  due to: unknown reasons" with every prerequisite older than the target; the cause is not found. The results
+  are the same (the floorplan's hash did not change), only the time is lost. The stages from global routing
+  on of runs I and J were therefore run by their scripts directly, with the commands and settings of the
+  Makefile.
 - The block is flat, so there is no hierarchy whose flat timing needs a check of its own.
 
 ## Tools
@@ -82,8 +85,9 @@ The main targets are listed in the following table.
 
 | Target | What it does |
 |---|---|
-| `make place` | synthesis, floorplan, pins, macro ring, taps, grid, scan flops, global placement, chain stitching and detailed placement |
-| `make route` | clock trees with repair at ss and ff, global and detailed routing (antennas reported, not yet repaired), fillers, the final database, netlists and GDS |
+| `make place` | synthesis, floorplan, pins, macro ring, taps, grid, scan flops, global placement (west units fenced), chain stitching and detailed placement |
+| `make route` | clock trees with repair at ss and ff, global routing with repair on the routes, detailed routing (antennas checked, not repaired), fillers, the final database, netlists and GDS |
+| `make eco` | one round of repair on extracted parasitics of the filled route, with the block routed again (not yet in the route chain) |
 | `make signoff` | `make route`, then the whole `signoff run` and the project's own checks (`make own-checks`) |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan targets on the placed database, and its bad case (`check-floorplan-bad`) |
