@@ -49,7 +49,7 @@ define stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(OUT)/logs/times.log
 endef
 
-.PHONY: all test synth floorplan place cts grt eco route image early check-floorplan check-floorplan-bad power-sources scan-shift scan-shift-bad scan-shift-placed scan-shift-placed-bad reset-xcheck reset-xcheck-bad clock-skew clock-skew-bad check-stop-restart check-stop-restart-bad signoff own-checks ci clean FORCE
+.PHONY: all test synth floorplan place cts grt eco route image early check-floorplan check-floorplan-bad power-sources scan-shift scan-shift-bad scan-shift-placed scan-shift-placed-bad reset-xcheck reset-xcheck-bad stop-xcheck stop-xcheck-bad clock-skew clock-skew-bad check-stop-restart check-stop-restart-bad signoff own-checks ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place image check-floorplan
@@ -232,6 +232,20 @@ reset-xcheck-bad: $(OUT)/synth.v
 	@grep -E "^FAIL reset_xcheck: hrdata unknown at [0-9]+ edges" $(OUT)/logs/bad_reset_xcheck.log
 	@echo "reset_xcheck refused the bad netlist, as it must"
 
+# No output unknown across clock stops and restarts, in a four-state
+# simulation of the netlist
+stop-xcheck: $(OUT)/synth.v
+	scripts/stop_xcheck.sh $(OUT)/synth.v $(OUT)/stop_xcheck
+
+# The bad case must be refused: the chirp_freq[0] flop loses its reset.
+stop-xcheck-bad: $(OUT)/synth.v
+	@mkdir -p $(OUT)/logs
+	$(PYTHON) tests/cases/bad_stop_netlist.py $(OUT)/synth.v $(OUT)/bad_stop_synth.v
+	@if scripts/stop_xcheck.sh $(OUT)/bad_stop_synth.v $(OUT)/stop_xcheck_bad > $(OUT)/logs/bad_stop_xcheck.log 2>&1; then \
+	  cat $(OUT)/logs/bad_stop_xcheck.log; echo "stop_xcheck passed a bad netlist"; exit 1; fi
+	@grep -E "^FAIL stop_xcheck: chirp_freq unknown at [0-9]+ edges" $(OUT)/logs/bad_stop_xcheck.log
+	@echo "stop_xcheck refused the bad netlist, as it must"
+
 # Skew and insertion delay of each domain at ss and ff
 clock-skew: $(OUT)/6_final.odb
 	$(PYTHON) scripts/clock_skew.py $< --work $(OUT)/clock_skew
@@ -246,8 +260,8 @@ clock-skew-bad: $(OUT)/4_1_cts.odb
 	@echo "clock_skew refused the bad tree, as it must"
 
 # The stop and restart figures of the testbench against the specification's
-check-stop-restart:
-	$(PYTHON) scripts/check_stop_restart.py $(SIGNOFF_OUT)
+check-stop-restart: stop-xcheck
+	$(PYTHON) scripts/check_stop_restart.py $(SIGNOFF_OUT) $(OUT)/stop_xcheck/run.log
 
 check-stop-restart-bad:
 	@mkdir -p $(OUT)/logs
@@ -287,6 +301,7 @@ signoff: route
 	$(MAKE) own-checks
 
 own-checks: check-floorplan check-floorplan-bad scan-shift scan-shift-bad scan-shift-placed scan-shift-placed-bad reset-xcheck reset-xcheck-bad \
+            stop-xcheck stop-xcheck-bad \
             clock-skew clock-skew-bad check-stop-restart check-stop-restart-bad
 
 ci: test place early check-floorplan check-floorplan-bad scan-shift-placed scan-shift-placed-bad reset-xcheck reset-xcheck-bad

@@ -70,10 +70,23 @@ def all_matches(pattern, lines):
     return [match for match in map(pattern.search, lines) if match]
 
 
-if len(sys.argv) != 2:
-    print("FAIL check_stop_restart: usage: check_stop_restart.py SIGNOFF_OUTPUT_FOLDER")
+if len(sys.argv) not in (2, 3):
+    print("FAIL check_stop_restart: usage: check_stop_restart.py SIGNOFF_OUTPUT_FOLDER [STOP_XCHECK_LOG]")
     sys.exit(1)
 folder = Path(sys.argv[1]) / "bench"
+
+# The bench runs two-state, so the unknown outputs come from the four-state
+# run of the netlist when its log is given. A log without its verdict line
+# counts as missing.
+four_state = None
+if len(sys.argv) == 3:
+    xcheck = Path(sys.argv[2])
+    xlines = xcheck.read_text(errors="replace").splitlines() if xcheck.is_file() else []
+    xunknown = all_matches(UNKNOWN, xlines)
+    verdicts = [line for line in xlines if re.match(r"(PASS|FAIL) stop_xcheck", line)]
+    if len(xunknown) == 1 and verdicts:
+        four_state = (int(xunknown[0].group(1)), int(xunknown[0].group(2)),
+                      all(line.startswith("PASS") for line in verdicts))
 design = json.load(open(Path(__file__).resolve().parent.parent / "design.json"))
 
 # Runs that design.json gives the bench, named as signoff names their logs
@@ -167,7 +180,12 @@ for run in runs:
               int(registers[0].group(1)) == 0 and int(registers[0].group(2)) > 0)
 
     unknown = all_matches(UNKNOWN, lines)
-    if any(TWO_STATE.search(line) for line in lines):
+    if len(sys.argv) == 3 and four_state is None:
+        absent(run, "unknown outputs", f"no count and verdict in the four-state log {sys.argv[2]}")
+    elif four_state is not None:
+        count, edges, passed = four_state
+        judge(run, "unknown outputs (four-state netlist run)", "0", count, count == 0 and edges > 0 and passed)
+    elif any(TWO_STATE.search(line) for line in lines):
         absent(run, "unknown outputs", "a two-state simulator ran it, so no output can be unknown")
     elif len(unknown) != 1:
         absent(run, "unknown outputs", "no count printed")

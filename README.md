@@ -93,11 +93,12 @@ The main targets are listed in the following table.
 | `make check-floorplan` | the floorplan and scan targets on the placed database, and its bad case (`check-floorplan-bad`) |
 | `make scan-shift` | a random pattern through every chain of the final netlist (Icarus), and its broken-chain case; `scan-shift-placed` does the same on the placed netlist |
 | `make reset-xcheck` | the four-state reset simulation of the synthesized netlist (Icarus), and its bad case |
+| `make stop-xcheck` | the four-state clock stop and restart simulation of the synthesized netlist (Icarus), and its bad case (`stop-xcheck-bad`) |
 | `make clock-skew` | skew and insertion delay of each domain at ss and ff on the final database, and its bad case |
 | `make check-stop-restart` | the testbench's clock stop and restart figures against the specification, and its bad case |
 
 `.ci/run` runs `make test`, `make place`, `make early`, the floorplan check, the scan shift on the placed
-netlist and the reset simulation, each with its bad case.
+netlist, the reset simulation and the clock stop simulation, each with its bad case.
 
 The reference model and its vectors are in model/ (`python3 model/generate_vectors.py` rewrites
 tests/cases/), and `python3 model/generate_tables.py rtl/csync_tables_pkg.sv` rewrites the RTL's tables.
