@@ -159,3 +159,84 @@ of that commit and the next one. Its cause analysis came from a trial on run I's
 * repair_design on the global routes took about five minutes. The incremental route after it, with the
   trial's overflow left and 30 rounds allowed, ran for over twelve minutes and was stopped; the incremental
   routes now get five rounds.
+
+Run J's placement held 39,112 cells in the fence and 11,862 in the ring, and utilization after placement is
+28.9%. The tree and its repair met setup (WNS +0.021 ns) and hold (+0.081 ns) in the two-corner session with
+placement parasitics. Global routing and its repair gave the following figures.
+
+==============================  ==============  ==============
+Global route, ss_100C_1v60      Run I           Run J
+==============================  ==============  ==============
+overflow after the rounds       4,618 (10)      1,575 (30)
+demand                          491,698         444,609
+WNS before repair (ns)          -5.851          -2.989
+TNS before repair (ns)          -834.5          -500.7
+hold before repair (ns)         -0.090          -0.944
+WNS after repair (ns)           not repaired    -2.127
+TNS after repair (ns)           not repaired    -82.2
+hold after repair (ns)          not repaired    -0.237
+==============================  ==============  ==============
+
+repair_design on the routes found 970 slew and 105 load violations (910 cells resized, 442 buffers, 448 s),
+and repair_timing took 823 s. What overflow is left lies over the two lower macros of the west column, at
+the channel between them, which carries the pins of bank 0's read port and bank 1's write port as well as
+the wires between the west column and the engine.
+
+The tree's spread comes from the arrival at the clock gates, not from the gates' own subtrees. An analysis of
+the tree with placement parasitics at ss (a script in the build folder, not part of the flow) found the 4,393
+clk_core sinks between 4.15 and 6.25 ns, each gate's sinks within 0.43 ns of each other, and the gates' clock
+pins between 3.13 ns (the engine's, in the centre slot) and 5.41 ns (the estimator's, in the west column). The
+tree builder pads the west gates with delay buffers, so the west registers end later than the engine's. Two
+more tree settings (``-obstruction_aware -balance_levels``, and ``-delay_buffer_derate 0``) gave a tree and
+slacks identical to the flow's.
+
+Detailed routing ran its 25 rounds (rounds 0 to 24) in 5,206 s at 8 threads: 42,241 violations after round 0,
+6,408 after round 3, 2,501 after round 21, and 555 at the end, nearly all shorts and spacing on met2 to met5
+round the two lower macros of the west column. 516 nets break the antenna rules. The stages after the tree
+were run by their scripts, with the Makefile's commands and settings.
+
+The flow's own report of the final database (flow/report_timing.tcl, extracted with the platform's
+rcx_patterns.rules) gave setup WNS +2.072 ns at ss. It is optimistic: the extraction of the repair stage with
+the kit's maximum-RC rules gave -1.615 ns, and the sign-off run -1.608 ns. The flow's report is not used for
+any figure below.
+
+Sign-off run of run J
+=====================
+
+``signoff run signoff/grafton_csync.toml --record -j 10`` ran on run J's final database, netlists and GDS, in
+both modes at every corner. The checks that passed are lock, design, size, structure, equiv, crossings,
+placement, bench, parasitics, corners, grid, exceptions, constrained, sdc, macros, power, coverage and ir.
+The failures are listed in the following table, with run I's figure beside each.
+
+============  ================================================  ================================================
+Check         Run J                                             Run I
+============  ================================================  ================================================
+slack         setup func ss -1.608 ns, 105 of 12,185            setup -6.877 ns, 531 endpoints
+              endpoints (TNS -53.35 ns); hold func ss -0.386
+              ns, ff -0.230 ns; hold shift ss -3.768 ns (376    hold ff -0.154 ns; hold shift ss -3.118 ns
+              endpoints); output hold shift ss -2.379 ns
+electrical    517 slew pins at ss (worst a scan input at         2,266 slew pins, 220 capacitance pins
+              4.729 ns), 11 capacitance pins
+clocks        clock slew 1,782.8 ps at tt on 559 pins;           1,316 ps on 365 pins; 2.60 ns
+              scan_clk port skew 3.136 ns at ss
+antenna       516 nets (worst ratio 840.83 against 400)          833 nets
+routing       559 router markers, 54 shorts                      23,007 markers
+lvs           876 wires touching the SRAMs' inner metal at        463 shorts, 1,739 such wires
+              their edges, 1 short
+============  ================================================  ================================================
+
+The setup misses are the estimator's root and the decimator's and mixer's arithmetic, with the clock arriving
+later at the west registers than at the engine's. The hold misses in func are the decimator outputs into the
+capture registers, whose clock comes early; in shift they are the synchronizer and chain hops between
+branches of the tree that differ by up to 3.7 ns. The clock slew and the shorts and LVS faults sit on the
+channel between the two lower west macros, where a branch of the gated core tree crosses the overflowed
+region. The project's clock skew check on the same database:
+
+.. code-block:: text
+
+   corner        clock       sinks  sram  min (ns)  max (ns)  skew (ns)  verdict
+   ss_100C_1v60  clk_core     4393    16     4.857     8.589      3.732  FAIL
+   ss_100C_1v60  clk_adc       485     0     2.167     2.276      0.109  pass
+   ss_100C_1v60  hclk          852     0     3.240     3.556      0.316  FAIL
+   ss_100C_1v60  clk_ref       136     0     2.086     2.213      0.126  pass
+   ff_n40C_1v95  clk_core     4393    16     1.716     3.078      1.362  FAIL

@@ -16,29 +16,25 @@ pins packed under that column on the south edge.
 
 ## Status
 
-The design is **not signed off**. RTL freeze is declared: the RTL is that of commit 36aacfb, with the outline
-of the specification (section 10, 2,231.46 x 1,496.00 um die), and from freeze on an RTL change needs a reason
-from a report, a review finding or a failing test, given in its commit. The second full pass (run J in
-runs/routing.rst) is in progress; the figures below come from run I (runs/routing.rst), on the RTL of commit
-7b5fd09 and the flow of the commit that records its sign-off run, unless a row names another run.
-
-The measured figures are listed in the following table.
+The design is **not signed off**. RTL freeze is declared at the RTL of commit 36aacfb, with the outline of the
+specification (section 10). The figures come from run J (runs/routing.rst) and its whole `signoff run` in both
+modes (runs/signoff.csv), on the flow of commit de7f17a, unless a row names another source. Each miss stands
+in signoff/pending.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock at ss_100C_1v60 with 5% OCV | 13.333 ns, setup met | WNS -6.877 ns, 531 of 12,157 endpoints (sign-off, extracted); -0.093 ns after the tree with placement parasitics | signoff run, run I |
-| Hold at ss and ff | met | -0.073 ns at ss, -0.154 ns at ff in func; -3.118 ns at ss in shift | signoff run, run I |
-| Recovery and removal at ss and ff | met | removal -0.026 ns at ss (8 endpoints) | signoff run, run I |
-| Clock skew per domain | 0.6 ns | clk_core 2.227 ns at ss, 0.829 ns at ff; hclk 0.729 ns at ss (extracted, pending) | scripts/clock_skew.py, run I |
-| Insertion delay | 3.5 ns | clk_core 7.014 ns, hclk 4.047 ns at ss; clk_core 2.553 ns at ff (extracted, pending) | scripts/clock_skew.py, run I |
-| Starting utilization | 45% | 26.4% at floorplan, 29.0% after placement (pending) | runs/routing.rst, run I |
-| Outline | about 1.5:1, long side south | die 2,231.46 x 1,496.00 um, core 2,211.22 x 1,474.24 um, 1.50:1 | runs/routing.rst, run I |
-| Routing | no overflow, no violation | 4,618 overflow after global routing; 23,007 router violations and 833 antenna nets after four rounds of detailed routing | signoff run, run I |
-| Static IR drop | 3% per rail | within the limit (ir passes) | signoff run, run I |
+| Clock at ss_100C_1v60 with 5% OCV | 13.333 ns, setup met | WNS -1.608 ns, 105 of 12,185 endpoints | signoff run, run J |
+| Hold at ss and ff | met | func -0.386 ns at ss, -0.230 ns at ff; shift -3.768 ns at ss | signoff run, run J |
+| Clock skew per domain | 0.6 ns | clk_core 3.732 ns at ss, 1.362 ns at ff (pending) | scripts/clock_skew.py, run J |
+| Insertion delay | 3.5 ns | clk_core 8.589 ns, hclk 3.556 ns at ss (pending) | scripts/clock_skew.py, run J |
+| Starting utilization | 45% | 26.4% at floorplan, 28.9% after placement (pending) | check_floorplan, run J |
+| Outline | about 1.5:1, long side south | die 2,231.46 x 1,496.00 um, core 2,211.22 x 1,474.24 um | run J |
+| Routing | no overflow, no violation | 1,575 overflow; 559 router markers, 54 shorts, 516 antenna nets | signoff run, run J |
+| Static IR drop | 3% per rail | within the limit (ir passes) | signoff run, run J |
+| Clock stop and restart | no unknown output | none at 41,302 edges (four-state); check_stop_restart 30 of 30 | scripts/stop_xcheck.sh, run J |
 | Update latency | at most 6,000 core cycles | 4,780 | testbench workload |
 | Missed chirps in the workload | 0 | 0 | testbench workload |
 | Estimates resume after a core restart | within 2 intervals | 1.50 intervals from the first chirp start, 1.94 from the restart instant | testbench stop_restart |
-| Clock stop and restart | no lost or repeated sample, no register changed, no unknown output | the testbench checks pass; scripts/check_stop_restart.py passes 28 of 30 figures, and the two unknown-output figures are missing, since the runs are two-state (pending) | testbench stop_restart |
 | No unknown output after reset | none | none in 45,595 clock edges with the core idle | scripts/reset_xcheck.sh on the synthesized netlist |
 | Scan shift | every chain | 16 chains, 5,836 flops pass on the final netlist | flow/scan_shift.py, run I |
 | Cells | about 36,000 (limit 72,000) | 51,698 at TAPS = 16 | runs/first_synthesis.rst |
