@@ -327,6 +327,13 @@ for domain, _ in DOMAINS:
         })
         index += 1
 
+# The shift mode's SDC budgets each chain's ports from the clock of its
+# domain, for this assignment of chains to domains.
+SHIFT_SDC_DOMAINS = ["clk_core"] * 11 + ["clk_adc"] * 2 + ["hclk"] * 2 + ["clk_ref"]
+if [chain["domain"] for chain in chains] != SHIFT_SDC_DOMAINS:
+    fail("chains fall to domains as " + " ".join(chain["domain"] for chain in chains)
+         + ", which the shift mode's SDC does not budget")
+
 # ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------

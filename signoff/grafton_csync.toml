@@ -22,6 +22,13 @@ sdc = ["constraints/grafton_csync_shift.sdc"]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
+# Shift mode: a clock generated at each domain's clock mux, as scan_clk
+[[timing.clock]]
+name = ["scan_clk_core", "scan_clk_adc", "scan_hclk", "scan_clk_ref"]
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 1.5]
+
 [[timing.macro_pin]]
 name = ["u_frame_buffer.g_ram*.u_ram.u_macro/addr0*", "u_frame_buffer.g_ram*.u_ram.u_macro/addr1*", "u_frame_buffer.g_ram*.u_ram.u_macro/wmask0*"]
 reason = "the SRAM's 40 ps input slew limit is beyond any sky130hd driver; the SDC's 1 ns limit holds instead, and the setup and hold tables are flat in slew"
