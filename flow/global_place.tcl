@@ -31,6 +31,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$ma
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 
 make_unit_fence
+make_channel_limits
 # Timing-driven placement keeps none of its trial repairs: a buffer that it
 # inserted would belong to no group and be pushed out of the west fence into
 # the ring's channels (run J's first trial, 2,141 overflow at the west macro
@@ -43,6 +44,7 @@ global_placement \
   -timing_driven \
   -routability_driven
 remove_unit_fence
+remove_channel_limits
 
 estimate_parasitics -placement
 

@@ -163,3 +163,85 @@ proc remove_unit_fence {} {
   odb::dbRegion_destroy $region
   puts "unit fence removed"
 }
+
+# ----------------------------------------------------------------------------
+# Channel density limits
+# ----------------------------------------------------------------------------
+#
+# In run J the placer filled the channel between the two lower macros of the
+# west column with the engine's tag, bin and read-address registers: 968
+# cells at 50% cell density in a 60 um channel that also takes bank 0's read
+# port and bank 1's write port, with only met4 and met5 free over the macros
+# beside it. 734 of the 1,168 nets with global routes through that channel had
+# all their pins inside it, and the channel ended global routing with most of
+# the 1,575 overflow. Each channel between two macros of one column or one row
+# therefore gets a partial placement blockage for global placement, which lets
+# cells fill channel_max_density percent of its sites; the centre slot beside
+# those channels was 35% full. The limits are taken off with the fence, since
+# the detailed placer treats any blockage that is not soft as a full one.
+
+set channel_max_density 20.0
+
+proc macro_channels {} {
+  set block [ord::get_db_block]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set micron [$block getDbUnitsPerMicron]
+  set widest [expr {int(100.0 * $micron)}]
+  set channels {}
+  foreach a $macros {
+    lassign $a ax0 ay0 ax1 ay1
+    foreach b $macros {
+      lassign $b bx0 by0 bx1 by1
+      # b above a, same column
+      if {$ax0 == $bx0 && $ax1 == $bx1 && $by0 > $ay1 && $by0 - $ay1 <= $widest} {
+        lappend channels [list $ax0 $ay1 $ax1 $by0]
+      }
+      # b east of a, same row
+      if {$ay0 == $by0 && $ay1 == $by1 && $bx0 > $ax1 && $bx0 - $ax1 <= $widest} {
+        lappend channels [list $ax1 $ay0 $bx0 $ay1]
+      }
+    }
+  }
+  return $channels
+}
+
+proc make_channel_limits {} {
+  global channel_max_density
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set count 0
+  foreach box [macro_channels] {
+    lassign $box x0 y0 x1 y1
+    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    $blockage setMaxDensity $channel_max_density
+    incr count
+    puts [format "channel limit %.0f%%: (%.2f %.2f) (%.2f %.2f) um" $channel_max_density \
+            [expr {double($x0) / $micron}] [expr {double($y0) / $micron}] \
+            [expr {double($x1) / $micron}] [expr {double($y1) / $micron}]]
+  }
+  if {$count != 8} {
+    error "channel limits: $count channels between macros, the ring has 8"
+  }
+}
+
+proc remove_channel_limits {} {
+  global channel_max_density
+  set block [ord::get_db_block]
+  set removed 0
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [$blockage getMaxDensity] == $channel_max_density} {
+      odb::dbBlockage_destroy $blockage
+      incr removed
+    }
+  }
+  if {$removed != 8} {
+    error "channel limits: removed $removed blockages, expected 8"
+  }
+  puts "channel limits removed"
+}
