@@ -125,7 +125,7 @@ $(OUT)/3_4_detail_place.odb: $(call sha,$(OUT)/3_3_stitch.odb flow/detail_place.
 
 cts: $(OUT)/reports/4_1_cts.summary
 
-$(OUT)/4_1_cts.odb: $(call sha,$(OUT)/3_4_detail_place.odb $(SDC_FUNC) flow/cts.tcl flow/common.tcl)
+$(OUT)/4_1_cts.odb: $(call sha,$(OUT)/3_4_detail_place.odb $(SDC_FUNC) flow/cts.tcl flow/clock_balance.tcl flow/common.tcl)
 	$(call stage,4_1_cts,$(OPENROAD) flow/cts.tcl)
 
 $(OUT)/5_1_global_route.odb: $(call sha,$(OUT)/4_1_cts.odb $(SDC_FUNC) flow/global_route.tcl flow/common.tcl)

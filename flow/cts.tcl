@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_SCRIPTS)/common.tcl
+source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 
 read_physical_views
 read_corner_views
@@ -40,6 +41,15 @@ clock_tree_synthesis \
   -sink_clustering_size 30 \
   -sink_clustering_max_diameter 100 \
   -repair_clock_nets
+detailed_placement
+
+# The tree builder leaves the core's clock gates up to 2.1 ns apart at ss
+# (run J), so the groups of sinks are balanced against each other
+# (clock_balance.tcl) before any repair, on placement parasitics.
+read_built_constraints
+unset_case_analysis [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
+balance_clock_groups clk_core {u_clock_ctrl.u_root_gate.u_cell}
 detailed_placement
 
 # ----------------------------------------------------------------------------
