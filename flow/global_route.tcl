@@ -95,10 +95,15 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits
 # Antennas
 # ----------------------------------------------------------------------------
 
-# Antennas are only checked here. repair_antennas on the global routes
-# inserted 1,383 diodes in run J and then spent over ten minutes in its
-# incremental route without ending its first round (over twenty in run I),
-# so the diodes go in after detailed routing instead (detail_route.tcl).
+# Diodes go in on the global routes, with a 30% margin on the ratio, so that
+# the detailed route takes them in its single pass. In run J, with 1,575
+# overflow left in the channel between the lower west macros, the incremental
+# route after this repair had not ended its first round after ten minutes;
+# since run K the channel density limits of global placement keep that
+# channel clear (unit_fence.tcl).
+set start [clock seconds]
+repair_antennas -iterations 5 -ratio_margin 30
+stage_time "repair_antennas on the global routes" $start
 check_placement -verbose
 check_antennas -report_file $reports/5_1_antennas.rpt
 
