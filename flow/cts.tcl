@@ -50,6 +50,9 @@ read_built_constraints
 unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 balance_clock_groups clk_core {u_clock_ctrl.u_root_gate.u_cell}
+# hclk has no root gate: its register file's gates hang on the mux's tree
+# (run K: 0.691 ns of skew at ss after the tree).
+balance_clock_groups hclk {}
 detailed_placement
 
 # ----------------------------------------------------------------------------
