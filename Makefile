@@ -137,15 +137,14 @@ $(OUT)/5_2_route.odb: $(call sha,$(OUT)/5_1_global_route.odb flow/detail_route.t
 $(OUT)/5_3_fill.odb: $(call sha,$(OUT)/5_2_route.odb flow/fill.tcl flow/common.tcl)
 	$(call stage,5_3_fill,$(OPENROAD) flow/fill.tcl)
 
-$(OUT)/6_final.odb: $(call sha,$(OUT)/5_3_fill.odb flow/final.tcl flow/common.tcl)
+$(OUT)/6_final.odb: $(call sha,$(OUT)/5_4_eco.odb flow/final.tcl flow/common.tcl)
 	$(call stage,6_final,$(OPENROAD) flow/final.tcl)
 
 $(OUT)/6_final.gds: $(call sha,$(OUT)/6_final.odb flow/stream_gds.py)
 	$(call stage,6_gds,$(PYTHON_EXE) flow/stream_gds.py)
 
-# One round of repair on extracted parasitics, with the block routed again.
-# It is not in the route chain yet: its detailed route re-routes every net,
-# which doubles the routing time.
+# One round of repair on extracted parasitics and antenna diodes, with the
+# block routed again; the final database is taken from it.
 eco: $(OUT)/5_4_eco.odb
 
 $(OUT)/5_4_eco.odb: $(call sha,$(OUT)/5_3_fill.odb $(SDC_FUNC) flow/eco.tcl flow/common.tcl)

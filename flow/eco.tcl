@@ -2,8 +2,8 @@
 # eco.tcl    Timing and electrical repair on the routed database
 # ----------------------------------------------------------------------------
 #
-# One round of repair on extracted parasitics: slew and load, setup at ss and
-# hold at both corners. The cells that the round adds or resizes are
+# One round of repair on extracted parasitics: antenna diodes on the detailed
+# routes, slew and load, setup at ss and hold at both corners. The cells that the round adds or resizes are
 # legalized with every other cell held in place, the nets on their pins lose
 # their wires, and only those are routed again: incrementally in global
 # routing, then by the detailed router. Fillers are taken out first and put
@@ -63,6 +63,15 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+
+# Diodes for the nets that break the antenna rule on the detailed routes: in
+# run K the global routes showed 9 such nets after their repair and the
+# detailed routes 186, since the router's layer changes differ from the
+# global router's.
+set start [clock seconds]
+repair_antennas -iterations 1 -ratio_margin 30
+stage_time "repair_antennas on the detailed routes" $start
+
 global_route -start_incremental
 
 set start [clock seconds]
@@ -137,6 +146,20 @@ detailed_route \
   -droute_end_iter 24 \
   -verbose 1
 stage_time "detailed_route" $start
+
+# A net that the new routes leave over the rule gets a diode and a second
+# detailed route, once.
+set violations [check_antennas -report_file $reports/5_4_eco_antennas_first.rpt]
+puts "eco: $violations antenna nets after the first detailed route"
+if {$violations > 0} {
+  set start [clock seconds]
+  repair_antennas -iterations 1 -ratio_margin 30
+  detailed_route \
+    -output_drc $reports/5_4_eco_drc.rpt \
+    -droute_end_iter 24 \
+    -verbose 1
+  stage_time "antenna repair and detailed_route" $start
+}
 check_antennas -report_file $reports/5_4_eco_antennas.rpt
 
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
