@@ -240,3 +240,100 @@ region. The project's clock skew check on the same database:
    ss_100C_1v60  hclk          852     0     3.240     3.556      0.316  FAIL
    ss_100C_1v60  clk_ref       136     0     2.086     2.213      0.126  pass
    ff_n40C_1v95  clk_core     4393    16     1.716     3.078      1.362  FAIL
+
+Run K: clear channels, balanced clock groups and per-domain shift clocks
+========================================================================
+
+Run K is on the frozen RTL of commit 36aacfb with the flow of commit 3c112b7. It makes three changes, each
+from a cause that run J's reports showed:
+
+* **Channel density limits.** In run J the placer had filled the channel between the two lower west macros
+  with the engine's tag, bin and read-address registers: 968 cells at 50% cell density after repair, and 734
+  of the 1,168 nets routed through the channel had all their pins inside it. Each of the eight channels
+  between two macros now gets a partial placement blockage at 20% for global placement only
+  (flow/unit_fence.tcl). After detailed placement that channel holds 196 cells at 10% (run J: 728 at 36%),
+  and the centre slot 36% (run J: 32%).
+* **Clock group balancing.** The tree builder balanced each gate's subtree, not the gates against each other.
+  flow/clock_balance.tcl groups the core's sinks by the buffer or gate that drives them, removes delay
+  buffers above late groups and inserts buffers in front of early ones, in damped rounds on placement
+  parasitics at ss. In run K it inserted 262 buffers and removed 20.
+* **Shift mode per domain.** The shift SDC generates a clock at each clock mux output, so that the crossings
+  keep the functional mode's bound and each port counts from its own domain's registers.
+
+The project's clock skew check on the tree, with placement parasitics (build/flowK/logs/clock_skew_cts.log):
+
+.. code-block:: text
+
+   corner        clock       sinks  sram  min (ns)  max (ns)  skew (ns)  verdict
+   ss_100C_1v60  clk_core     4393    16     5.244     5.759      0.515  FAIL (insertion delay)
+   ss_100C_1v60  clk_adc       485     0     2.000     2.134      0.134  pass
+   ss_100C_1v60  hclk          852     0     2.637     3.328      0.691  FAIL
+   ss_100C_1v60  clk_ref       136     0     1.971     2.114      0.143  pass
+   ff_n40C_1v95  clk_core     4393    16     1.994     2.239      0.244  pass
+
+On run J's own tree the same balancing gave 0.327 ns at ss and 0.177 ns at ff (from 2.100 and 0.827). hclk,
+whose gates hang on its mux's tree with no root gate, was not balanced in run K; balancing it too took its
+skew on run K's tree to 0.209 ns at ss and 0.112 ns at ff, with insertion delay 3.245 ns (a trial in the build
+folder), and the flow now does so. The core's insertion delay is not reachable this way: the port, the scan
+mux, the free-running tree and the root gate take about 2.5 ns at ss before the first clock gate.
+
+==============================  ==============  ==============
+Global route, ss_100C_1v60      Run J           Run K
+==============================  ==============  ==============
+overflow after the rounds       1,575 (30)      0
+wire length (um)                                3,959,447
+WNS before repair (ns)          -2.989          -2.202
+TNS before repair (ns)          -500.7          -516.2
+hold before repair (ns)         -0.944          -0.261
+repair_design                   448 s           35 s
+WNS after repair (ns)           -2.127          -1.363
+TNS after repair (ns)           -82.2           -54.2
+hold after repair (ns)          -0.237          +0.049
+==============================  ==============  ==============
+
+With no overflow left, the antenna repair runs on the global routes: 186 diodes in 37 s, after which the
+global routes showed 9 nets over the rule. Detailed routing took 1,091 s at 8 threads and ended clean: 40,190
+violations after round 0, 2,936 after round 3, 39 after round 6 and none after round 8 (run J: 555 after 25
+rounds and 5,206 s). On the detailed routes 186 nets break the antenna rule, since the router's layer changes
+differ from the global router's. The worst setup path is still the estimator's root step: the square of the
+read word, summed into the radicand, is 12.4 ns of logic in a 13.333 ns cycle.
+
+Sign-off run of run K
+=====================
+
+``signoff run signoff/grafton_csync.toml --record -j 8`` ran on run K's final database, netlists and GDS in both
+modes at every corner; it wrote runs/signoff.csv. Routing, drc and lvs now find nothing: they failed only on
+their pending rows, which are removed. Every other check passed except the four in the following table.
+
+============  ================================================  ================================================
+Check         Run K                                             Run J
+============  ================================================  ================================================
+slack         setup func ss -1.445 ns, 114 of 12,185            setup -1.608 ns, 105 endpoints; hold func ss
+              endpoints (TNS -63.38 ns); hold -0.096 ns at ss,  -0.386 ns, ff -0.230 ns; hold shift ss -3.768 ns
+              -0.202 ns at tt, -0.137 ns at ff in both modes;   (376 endpoints); output hold shift -2.379 ns
+              removal ss -0.107 ns on three capture resets
+electrical    883 slew pins at ss (worst 3.783 ns on a net      517 slew pins, 11 capacitance pins
+              with an antenna diode), 5 capacitance pins
+clocks        clock slew 342 ps at tt on 353 pins; port skew    1,782.8 ps on 559 pins; scan_clk port skew
+              passes in both modes                              3.136 ns
+antenna       186 nets (worst ratio 650.47 against 400)         516 nets
+============  ================================================  ================================================
+
+The project's clock skew check on the routed database, with the kit's maximum and minimum RC rules:
+
+.. code-block:: text
+
+   corner        clock       sinks  sram  min (ns)  max (ns)  skew (ns)  verdict
+   ss_100C_1v60  clk_core     4393    16     5.733     7.368      1.635  FAIL
+   ss_100C_1v60  clk_adc       485     0     2.072     2.241      0.169  pass
+   ss_100C_1v60  hclk          852     0     3.009     3.731      0.722  FAIL
+   ss_100C_1v60  clk_ref       136     0     2.067     2.245      0.178  pass
+   ff_n40C_1v95  clk_core     4393    16     2.124     2.646      0.522  pass
+   ff_n40C_1v95  clk_adc       485     0     0.784     0.818      0.033  pass
+   ff_n40C_1v95  hclk          852     0     1.085     1.348      0.263  pass
+   ff_n40C_1v95  clk_ref       136     0     0.748     0.817      0.069  pass
+
+The latest core sink, u_frame_buffer.capture_data1[22], hangs on a leaf of the capture gate's tree whose
+registers lie from x = 272 um in the west column to x = 1,094 um in the ring: the capture registers sit partly
+beside the decimator outputs that feed them. That leaf also has the worst clock slew. The hold misses are scan
+hops into the capture and coefficient registers, and the flow repairs hold at ss and ff only, not at tt.

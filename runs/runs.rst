@@ -120,3 +120,23 @@ area without the macros.
      - 23,007 (router)
      - 411,340 (before repair)
      - routing.rst
+   * - J, west fence, repair on the global routes, first whole sign-off
+     - 36aacfb / de7f17a
+     - detailed route, 25 rounds; GDS; sign-off run
+     - -1.608 (sign-off)
+     - -53.35
+     - -3.768 (shift)
+     - 1,575
+     - 555 (router); drc deck 124
+     - 507,547
+     - routing.rst
+   * - K, channel density limits, balanced core clock, shift clocks per domain
+     - 36aacfb / 3c112b7
+     - detailed route, clean in 9 rounds; GDS; sign-off run
+     - -1.445 (sign-off)
+     - -63.38
+     - -0.202
+     - 0
+     - 0 (router and drc deck)
+     - 506,730
+     - routing.rst

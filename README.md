@@ -10,36 +10,38 @@ doc/interface.rst, and the review findings with their tests are in doc/design_re
 
 ![Routed block](runs/grafton_csync_routed.png)
 
-The block after its first routed pass (runs/routing.rst, run I): the SRAM ring around the transform engine, the
+The block after run K (runs/routing.rst): the SRAM ring around the transform engine, the
 receive, estimator, tracker and register-file column on the west side, and the converter, chirp and AHB
 pins packed under that column on the south edge.
 
 ## Status
 
 The design is **not signed off**. RTL freeze is declared at the RTL of commit 36aacfb, with the outline of the
-specification (section 10). The figures come from run J (runs/routing.rst) and its whole `signoff run` in both
-modes (runs/signoff.csv), on the flow of commit de7f17a, unless a row names another source. Each miss stands
-in signoff/pending.
+specification (section 10). The figures come from run K (runs/routing.rst) and its whole `signoff run` in both
+modes (runs/signoff.csv), on the flow of commit 3c112b7, unless a row names another source. Each miss stands
+in signoff/pending. The flow has two changes since run K that no whole sign-off run has measured yet: hclk's
+sink groups are balanced as well (commit f114819), and the repair round with antenna diodes on the detailed
+routes is in the route chain (commit 6a48918).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock at ss_100C_1v60 with 5% OCV | 13.333 ns, setup met | WNS -1.608 ns, 105 of 12,185 endpoints | signoff run, run J |
-| Hold at ss and ff | met | func -0.386 ns at ss, -0.230 ns at ff; shift -3.768 ns at ss | signoff run, run J |
-| Clock skew per domain | 0.6 ns | clk_core 3.732 ns at ss, 1.362 ns at ff (pending) | scripts/clock_skew.py, run J |
-| Insertion delay | 3.5 ns | clk_core 8.589 ns, hclk 3.556 ns at ss (pending) | scripts/clock_skew.py, run J |
-| Starting utilization | 45% | 26.4% at floorplan, 28.9% after placement (pending) | check_floorplan, run J |
-| Outline | about 1.5:1, long side south | die 2,231.46 x 1,496.00 um, core 2,211.22 x 1,474.24 um | run J |
-| Routing | no overflow, no violation | 1,575 overflow; 559 router markers, 54 shorts, 516 antenna nets | signoff run, run J |
-| Static IR drop | 3% per rail | within the limit (ir passes) | signoff run, run J |
+| Clock at ss_100C_1v60 with 5% OCV | 13.333 ns, setup met | WNS -1.445 ns, 114 of 12,185 endpoints (the estimator's root step) | signoff run, run K |
+| Hold at ss, tt and ff | met | func and shift -0.096 ns at ss, -0.202 ns at tt, -0.137 ns at ff; removal -0.107 ns at ss | signoff run, run K |
+| Clock skew per domain | 0.6 ns | clk_core 1.635 ns at ss, 0.522 ns at ff; hclk 0.722 ns at ss (pending) | scripts/clock_skew.py, run K |
+| Insertion delay | 3.5 ns | clk_core 7.368 ns, hclk 3.731 ns at ss (pending) | scripts/clock_skew.py, run K |
+| Starting utilization | 45% | 26.4% at floorplan, 28.9% after placement (pending) | check_floorplan, run K |
+| Outline | about 1.5:1, long side south | die 2,231.46 x 1,496.00 um, core 2,211.22 x 1,474.24 um | run K |
+| Routing | no overflow, no violation | no overflow; 0 router violations; drc and lvs pass; 186 antenna nets (pending) | signoff run, run K |
+| Static IR drop | 3% per rail | 0.34% | signoff run, run K |
 | Clock stop and restart | no unknown output | none at 41,302 edges (four-state); check_stop_restart 30 of 30 | scripts/stop_xcheck.sh, run J |
 | Update latency | at most 6,000 core cycles | 4,780 | testbench workload |
 | Missed chirps in the workload | 0 | 0 | testbench workload |
 | Estimates resume after a core restart | within 2 intervals | 1.50 intervals from the first chirp start, 1.94 from the restart instant | testbench stop_restart |
 | No unknown output after reset | none | none in 45,595 clock edges with the core idle | scripts/reset_xcheck.sh on the synthesized netlist |
-| Scan shift | every chain | 16 chains, 5,836 flops pass on the final netlist | flow/scan_shift.py, run I |
-| Cells | about 36,000 (limit 72,000) | 51,698 at TAPS = 16 | runs/first_synthesis.rst |
-| Coverage | 90% of lines and branches | 98.74% and 97.81% | runs/bench.rst, make test |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20 | runs/bench.rst, make test |
+| Scan shift | every chain | 16 chains, 5,850 flops pass on the final netlist | flow/scan_shift.py, run J |
+| Cells | about 36,000 (limit 72,000) | 50,736 synthesized | signoff run, run K |
+| Coverage | 90% of lines and branches | 98.74% and 97.81% | signoff run, run K |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20 | signoff run, run K |
 
 Known open points, each found by a test, a probe or reading:
 
@@ -50,9 +52,9 @@ Known open points, each found by a test, a probe or reading:
   which the window's gap rule (more than 4) does not catch. At the specified 25 MS/s it is caught.
 - Three mutants survive in the latest draw, each with no output that a test reaches (runs/bench.rst); one of
   them shows that no run makes a buffer miss.
-- The testbench runs in Verilator's two-state simulation. The four-state run (scripts/reset_xcheck.sh, Icarus)
-  covers reset with the core idle only, so unknown outputs during clock stops are not checked, and the
-  stop and restart check fails on that figure and on the figures the testbench does not print yet.
+- The testbench runs in Verilator's two-state simulation. The four-state runs in Icarus
+  (scripts/reset_xcheck.sh and scripts/stop_xcheck.sh) cover reset with the core idle and a clock stop and
+  restart, on the synthesized netlist, not the whole workload.
 - A second `make` in the same build folder redoes the floorplan and, at times, global placement, although no
   input's content has changed. GNU make's debug output gives "update target 'build/flow/2_1_floorplan.odb'
   due to: unknown reasons" with every prerequisite older than the target; the cause is not found. The results
@@ -81,9 +83,9 @@ The main targets are listed in the following table.
 
 | Target | What it does |
 |---|---|
-| `make place` | synthesis, floorplan, pins, macro ring, taps, grid, scan flops, global placement (west units fenced), chain stitching and detailed placement |
-| `make route` | clock trees with repair at ss and ff, global routing with repair on the routes, detailed routing (antennas checked, not repaired), fillers, the final database, netlists and GDS |
-| `make eco` | one round of repair on extracted parasitics of the filled route, with the block routed again (not yet in the route chain) |
+| `make place` | synthesis, floorplan, pins, macro ring, taps, grid, scan flops, global placement (west units fenced, channels between macros held to 20% density), chain stitching and detailed placement |
+| `make route` | clock trees with the core's and hclk's sink groups balanced and repair at ss and ff, global routing with repair and antenna diodes on the routes, detailed routing, fillers, the final database, netlists and GDS |
+| `make eco` | one round of antenna diodes and repair on extracted parasitics of the filled route, with the block routed again; `make route` takes the final database from it |
 | `make signoff` | `make route`, then the whole `signoff run` and the project's own checks (`make own-checks`) |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan targets on the placed database, and its bad case (`check-floorplan-bad`) |
