@@ -337,3 +337,57 @@ The latest core sink, u_frame_buffer.capture_data1[22], hangs on a leaf of the c
 registers lie from x = 272 um in the west column to x = 1,094 um in the ring: the capture registers sit partly
 beside the decimator outputs that feed them. That leaf also has the worst clock slew. The hold misses are scan
 hops into the capture and coefficient registers, and the flow repairs hold at ss and ff only, not at tt.
+
+Run L: hclk balanced and the repair round in the route chain
+============================================================
+
+Run L is on the frozen RTL of commit 36aacfb with the flow of commit 6a48918: run K's flow, with hclk's sink
+groups balanced as well and the repair round (eco.tcl) in the route chain. Its synthesized netlist is the
+same file as run K's. Global placement took 653 s, the tree 139 s, global routing with its repairs 352 s (no
+overflow; WNS -2.372 ns before repair and -1.165 ns after it, hold +0.048 ns) and the first detailed route
+1,544 s at 6 threads, clean after 12 rounds, with 156 nets over the antenna rule.
+
+The repair round began at WNS -1.122 ns, TNS -50.05 ns and hold -0.089 ns on extracted parasitics. It added
+914 diodes on the detailed routes, then resized or added 1,720 cells; the detailed route of the whole block
+took 1,460 s and left 83 antenna nets, and one more round of 490 diodes and a detailed route (494 s) left 15.
+The round took 2,136 s in all, and every detailed route ended with no violation.
+
+Sign-off run of run L
+=====================
+
+``signoff run signoff/grafton_csync.toml --record -j 12`` ran on run L's final database, netlists and GDS in
+both modes at every corner; it wrote runs/signoff.csv. Routing, drc and lvs pass, and so does every other check
+but the four in the following table.
+
+============  ================================================  ================================================
+Check         Run L                                             Run K
+============  ================================================  ================================================
+slack         setup func ss -0.812 ns, 45 of 12,185 endpoints   setup -1.445 ns, 114 endpoints; hold -0.096 ns
+              (TNS -10.14 ns); hold shift -0.030 ns at tt and   at ss, -0.202 ns at tt, -0.137 ns at ff;
+              -0.066 ns at ff on scan_in[10]; func hold and     removal -0.107 ns
+              removal pass
+electrical    358 slew pins at ss (worst 3.213 ns); 9           883 slew pins, 5 capacitance pins
+              capacitance pins in func, 20 in shift; 16 scan
+              inputs without a port buffer
+clocks        clock slew 575.75 ps at tt on 306 pins            342 ps on 353 pins
+antenna       15 nets (scan inputs and engine operands)         186 nets
+============  ================================================  ================================================
+
+The scan inputs have no port buffer because buffer_ports skips an input under case analysis, and the
+functional SDC holds scan_in at 0; their nets run from the east edge to each chain's first flop, which gives
+the capacitance and antenna misses in shift. The project's clock skew check on the routed database:
+
+.. code-block:: text
+
+   corner        clock       sinks  sram  min (ns)  max (ns)  skew (ns)  verdict
+   ss_100C_1v60  clk_core     4393    16     5.731     7.259      1.527  FAIL
+   ss_100C_1v60  clk_adc       485     0     2.069     2.238      0.169  pass
+   ss_100C_1v60  hclk          852     0     3.427     3.677      0.250  FAIL (insertion delay)
+   ss_100C_1v60  clk_ref       136     0     2.073     2.246      0.173  pass
+   ff_n40C_1v95  clk_core     4393    16     2.107     2.663      0.556  pass
+   ff_n40C_1v95  clk_adc       485     0     0.784     0.817      0.033  pass
+   ff_n40C_1v95  hclk          852     0     1.232     1.318      0.086  pass
+   ff_n40C_1v95  clk_ref       136     0     0.751     0.817      0.066  pass
+
+The remaining setup misses are the estimator's root step; the clock slew and the routed core skew come from
+the capture gate's leaf that spans 800 um between the west column and the ring.

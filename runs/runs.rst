@@ -140,3 +140,13 @@ area without the macros.
      - 0 (router and drc deck)
      - 506,730
      - routing.rst
+   * - L, hclk balanced, repair round with antenna diodes in the route chain
+     - 36aacfb / 6a48918
+     - repair round and its detailed routes, clean; GDS; sign-off run
+     - -0.812 (sign-off)
+     - -10.14
+     - -0.066
+     - 0
+     - 0 (router and drc deck)
+     - see runs/signoff.csv
+     - routing.rst

@@ -10,38 +10,36 @@ doc/interface.rst, and the review findings with their tests are in doc/design_re
 
 ![Routed block](runs/grafton_csync_routed.png)
 
-The block after run K (runs/routing.rst): the SRAM ring around the transform engine, the
+The block after run L (runs/routing.rst): the SRAM ring around the transform engine, the
 receive, estimator, tracker and register-file column on the west side, and the converter, chirp and AHB
 pins packed under that column on the south edge.
 
 ## Status
 
 The design is **not signed off**. RTL freeze is declared at the RTL of commit 36aacfb, with the outline of the
-specification (section 10). The figures come from run K (runs/routing.rst) and its whole `signoff run` in both
-modes (runs/signoff.csv), on the flow of commit 3c112b7, unless a row names another source. Each miss stands
-in signoff/pending. The flow has two changes since run K that no whole sign-off run has measured yet: hclk's
-sink groups are balanced as well (commit f114819), and the repair round with antenna diodes on the detailed
-routes is in the route chain (commit 6a48918).
+specification (section 10). The figures come from run L (runs/routing.rst) on the flow of commit 6a48918 and
+its whole `signoff run` in both modes (runs/signoff.csv, SIGNOFF OPEN: 25 checks pass; slack, electrical,
+clocks and antenna are open), unless a row names another source. Each miss stands in signoff/pending.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock at ss_100C_1v60 with 5% OCV | 13.333 ns, setup met | WNS -1.445 ns, 114 of 12,185 endpoints (the estimator's root step) | signoff run, run K |
-| Hold at ss, tt and ff | met | func and shift -0.096 ns at ss, -0.202 ns at tt, -0.137 ns at ff; removal -0.107 ns at ss | signoff run, run K |
-| Clock skew per domain | 0.6 ns | clk_core 1.635 ns at ss, 0.522 ns at ff; hclk 0.722 ns at ss (pending) | scripts/clock_skew.py, run K |
-| Insertion delay | 3.5 ns | clk_core 7.368 ns, hclk 3.731 ns at ss (pending) | scripts/clock_skew.py, run K |
-| Starting utilization | 45% | 26.4% at floorplan, 28.9% after placement (pending) | check_floorplan, run K |
-| Outline | about 1.5:1, long side south | die 2,231.46 x 1,496.00 um, core 2,211.22 x 1,474.24 um | run K |
-| Routing | no overflow, no violation | no overflow; 0 router violations; drc and lvs pass; 186 antenna nets (pending) | signoff run, run K |
-| Static IR drop | 3% per rail | 0.34% | signoff run, run K |
+| Clock at ss_100C_1v60 with 5% OCV | 13.333 ns, setup met | WNS -0.812 ns, 45 of 12,185 endpoints (the estimator's root step) | signoff run, run L |
+| Hold at ss, tt and ff | met | func met; shift -0.030 ns at tt, -0.066 ns at ff on scan_in[10] | signoff run, run L |
+| Clock skew per domain | 0.6 ns | clk_core 1.527 ns at ss, 0.556 ns at ff; hclk 0.250 ns (pending) | scripts/clock_skew.py, run L |
+| Insertion delay | 3.5 ns | clk_core 7.259 ns, hclk 3.677 ns at ss (pending) | scripts/clock_skew.py, run L |
+| Starting utilization | 45% | 26.4% at floorplan, 28.9% after placement (pending) | check_floorplan, run L |
+| Outline | about 1.5:1, long side south | die 2,231.46 x 1,496.00 um, core 2,211.22 x 1,474.24 um | run L |
+| Routing | no overflow, no violation | no overflow; 0 router violations; drc and lvs pass; 15 antenna nets (pending) | signoff run, run L |
+| Static IR drop | 3% per rail | 0.34% | signoff run, run L |
 | Clock stop and restart | no unknown output | none at 41,302 edges (four-state); check_stop_restart 30 of 30 | scripts/stop_xcheck.sh, run J |
 | Update latency | at most 6,000 core cycles | 4,780 | testbench workload |
 | Missed chirps in the workload | 0 | 0 | testbench workload |
 | Estimates resume after a core restart | within 2 intervals | 1.50 intervals from the first chirp start, 1.94 from the restart instant | testbench stop_restart |
 | No unknown output after reset | none | none in 45,595 clock edges with the core idle | scripts/reset_xcheck.sh on the synthesized netlist |
-| Scan shift | every chain | 16 chains, 5,850 flops pass on the final netlist | flow/scan_shift.py, run J |
-| Cells | about 36,000 (limit 72,000) | 50,736 synthesized | signoff run, run K |
-| Coverage | 90% of lines and branches | 98.74% and 97.81% | signoff run, run K |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20 | signoff run, run K |
+| Scan shift | every chain | 16 chains, 5,850 flops pass on the final netlist | flow/scan_shift.py, run J (not run on run L's netlist) |
+| Cells | about 36,000 (limit 72,000) | 50,736 synthesized | signoff run, run L |
+| Coverage | 90% of lines and branches | 98.74% and 97.81% | signoff run, run L |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20 | signoff run, run L |
 
 Known open points, each found by a test, a probe or reading:
 
@@ -61,6 +59,11 @@ Known open points, each found by a test, a probe or reading:
   are the same (the floorplan's hash did not change), only the time is lost. The stages from global routing
   on of runs I and J were therefore run by their scripts directly, with the commands and settings of the
   Makefile.
+- The scan inputs have no port buffer: buffer_ports skips inputs under case analysis, and the functional SDC
+  holds scan_in at 0. Their long nets fail the capacitance and antenna rules in shift (run L).
+- The flow repairs hold at ss and ff only; sign-off also times tt, where run L's shift hold misses by 0.030 ns.
+- The capture registers of the frame buffer sit partly in the west column beside the decimator outputs, so a
+  leaf of the capture gate's tree spans 800 um and sets the routed core skew and the clock slew.
 - The block is flat, so there is no hierarchy whose flat timing needs a check of its own.
 
 ## Tools
