@@ -2,12 +2,13 @@
 # eco.tcl    Timing and electrical repair on the routed database
 # ----------------------------------------------------------------------------
 #
-# One round of repair on extracted parasitics: antenna diodes on the detailed
-# routes, slew and load, setup at ss and hold at both corners. The cells that the round adds or resizes are
-# legalized with every other cell held in place, the nets on their pins lose
-# their wires, and only those are routed again: incrementally in global
-# routing, then by the detailed router. Fillers are taken out first and put
-# back last.
+# One round of repair on extracted parasitics: antenna diodes on the
+# detailed routes, slew and load, setup at ss and hold at both corners. The
+# cells that the round adds or resizes are legalized with every other cell
+# held in place. Every signal wire is then cleared, the block is routed
+# globally again, diodes and layer jumps go in on the new global routes, and
+# the detailed router routes the block once more. Fillers are taken out
+# first and put back last.
 
 source $::env(FLOW_SCRIPTS)/common.tcl
 
@@ -75,12 +76,18 @@ stage_time "repair_antennas on the detailed routes" $start
 
 global_route -start_incremental
 
+# The smallest buffers are kept out of this round's repair: in run N a
+# clkbuf_1 that repair_design put in front of two write-data muxes 330 um
+# away gave them 2.154 ns of slew at ss on the new routes, and a 10% margin
+# left 140 pins over the 1 ns limit and 6 over their capacitance limit
+# (SRAM read-data pins up to 23% over), so the margins are 30%.
+set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
 set start [clock seconds]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 30
 stage_time "repair_design" $start
 
 set start [clock seconds]
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10
 unset_dont_use {*dlygate* *clkdlybuf*}
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 set_dont_use {*dlygate* *clkdlybuf*}
@@ -140,6 +147,15 @@ puts "eco: wires cleared on $cleared nets"
 
 global_route -end_incremental -congestion_iterations 5 -allow_congestion \
   -congestion_report_file $reports/5_4_eco_congestion.rpt
+
+# The block is routed again from these global routes, so the diodes and
+# layer jumps that the global routes need go in here as well, as in the
+# global routing stage. In run O the round's detailed route left 92 nets
+# over the antenna rule with the diodes from the detailed routes alone.
+set start [clock seconds]
+repair_antennas -iterations 3 -ratio_margin 30
+stage_time "repair_antennas on the new global routes" $start
+check_placement -verbose
 
 set start [clock seconds]
 detailed_route \
