@@ -102,7 +102,8 @@ Known open points, each found by a test, a probe or reading:
 - The testbench runs in Verilator's two-state simulation. The four-state runs in Icarus
   (scripts/reset_xcheck.sh and scripts/stop_xcheck.sh) cover reset with the core idle and a clock stop and
   restart, on the synthesized netlist, not the whole workload.
-- Global placement of the 4.6 mm2 outline takes about 22 minutes at 8 threads, so CI takes about 40 minutes.
+- Global placement of the 4.6 mm2 outline takes about 22 minutes at 8 threads. CI runs `make test` beside it
+  on the other cores, and took 2,645 s before it did so.
 - The scan inputs' port buffers are inserted at their pins but move in global placement, and four of them
   miss the slew limit at ss.
 - Synthesis grew by 7,450 cells when the estimator's root step was pipelined: ABC's delay mapping turned full
@@ -133,7 +134,7 @@ The main targets are listed in the following table.
 | Target | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, pins, macro ring, taps, grid, scan flops, scan input buffers, global placement (west units fenced, the core clock's root cells fixed under their pins, channels held to 30% density), chain stitching and detailed placement |
-| `make route` | clock trees with the core's and hclk's sink groups balanced and repair at ss, tt and ff; repair in the shift mode at ss and ff; global routing with repair and antenna diodes on the routes; detailed routing, fillers, and a repair round on extracted parasitics (diodes, slew, load, setup and hold) with the block routed again, and a second round of diodes with the block routed once more; a clean-up route where violations remain; the final database, netlists and GDS |
+| `make route` | clock trees with the core's and hclk's sink groups balanced and repair at ss, tt and ff; repair in the shift mode at ss and ff; global routing with repair and antenna diodes on the routes; detailed routing, fillers, and a repair round on extracted parasitics (diodes on the detailed routes, slew, load, setup and hold, then diodes and layer jumps on new global routes) with the block routed again; a clean-up route where violations remain; the final database, netlists and GDS |
 | `make views` | the hand-off views from the final database (GDS, LEF abstract, Liberty models at three corners, netlists, SPEF at three corners, stand-alone SDC for both modes, pin order), each read back by another tool; `views-bad` refuses a truncated Liberty |
 | `make signoff` | `make route` and `make views`, then the whole `signoff run` with `--record` (runs/signoff.csv) and the project's own checks (`make own-checks`), whose verdicts stand whatever the command's |
 | `make early` | `signoff run --early` on the placed database |
@@ -145,7 +146,7 @@ The main targets are listed in the following table.
 | `make reset-timing` | recovery and removal of every reset at ss and ff from the sign-off run's timing, and its bad case |
 | `make check-stop-restart` | the testbench's clock stop and restart figures against the specification, and its bad case |
 
-`.ci/run` runs `make test`, `make place`, `make early`, the floorplan check, the scan shift on the placed
+`.ci/run` runs `make test` beside `make place`, then `make early`, the floorplan check, the scan shift on the placed
 netlist, the reset simulation and the clock stop simulation, each with its bad case.
 
 The reference model and its vectors are in model/ (`python3 model/generate_vectors.py` rewrites
