@@ -432,3 +432,123 @@ cycles. Six mutants survive this draw, and none of them is proved equivalent:
   equivalent.
 
 Not run here: gatesim, and the four-state runs.
+
+Latency to the cycle and the second entry
+=========================================
+
+The bench now follows every sample to the core edge at which it leaves the FIFOs. It counts core edges in each
+domain, takes the FIFO write at the second clk_adc edge after the sample is driven, adds three core edges for
+the write pointer's two synchronizer flops and the pop, and lets the read side pop at most every other cycle,
+which matters at 2:1. From the pop of a chirp's first sample and the clk_ref edge of its ``chirp_start`` it
+computes the offset ``d``, with the event cycle ending four core edges after that clk_ref edge. Every result's
+``d`` must equal it. The last sample of a window is the first sample plus 4W + 2,047, and it is written to port 0
+in the cycle that ends eleven core edges after its pop (sample register, replica 3, mixer 2, decimator 4,
+capture register). The reported latency then names the cycle in which the request is high. The register file
+takes a result request at the first hclk edge after it and raises ``irq`` three edges later, so the ``irq`` edge
+confines the request to one hclk cycle, which holds one or two core cycles. The request must fall inside it,
+in every run that reads results. The bound of 4,608 to 6,000 cycles stays as the specification's limit.
+
+Section 3 counts from the core cycle that writes the last sample to the cycle in which the tracker posts the
+words, which leaves a cycle open at each end. The bench takes the write as the cycle in which port 0 writes the
+sample, the cycle after the capture register takes it (section 2.4), and the post as the first cycle in which
+the request is high at the crossing. With tracking off no words are posted, and the count runs to the first
+cycle of the result request, which otherwise follows the words request by one cycle. In a local run of the
+twelve runs, with the check printing its bounds instead of failing, the bounds of the 59 results met in a single
+value, so counting one end a cycle earlier and the other not fails on the RTL. The sign-off run of the final
+bench checked 60 latencies, 24 of them to the cycle and the rest to within two cycles, so an error of one cycle
+is caught whenever it moves the request across an hclk edge.
+
+The buffer_miss run used clk_ref at 14.5 ns, an interval of 4,350 core cycles. The chirp after a waiting window
+always found both buffers taken, so no window completed while the tracker held two frames and the second entry's
+valid bit never mattered. The waiting results had offsets of 2, 1 and 2, but the bench checked ``d`` only
+against its limit of 9, so a second entry that kept its reset value passed. At 2:1 a window completes about
+4,270 core cycles after its chirp start, and a frame frees its buffer about 4,780 cycles after its last write.
+The window after a waiting one therefore opens on a free buffer when the interval exceeds about 4,525 cycles,
+and completes before the waiting frame posts while it is below about 4,780. The run now uses clk_ref at 15.502
+ns, an interval of 4,651 core cycles and about 2,325.4 samples, so the first sample moves against the event by a
+third of a sample each chirp. Each frame waits 134 cycles longer than the one before until a chirp is turned
+away:
+
+.. code-block:: text
+
+   [654873.8 ns] result seq 6 missed 0 latency 4920 d 2 sample 19719 dropped 0 overrun 0 ...
+   [718653.8 ns] result seq 7 missed 0 latency 5054 d 1 sample 22044 dropped 0 overrun 0 ...
+   [782453.8 ns] result seq 8 missed 1 latency 5188 d 1 sample 24369 dropped 0 overrun 0 ...
+   [846233.8 ns] result seq 9 missed 1 latency 5322 d 1 sample 26694 dropped 0 overrun 0 ...
+   [1240251.0 ns] 10 chirps after the reference result: 8 results delivered, 2 counted missed, ...
+
+Each of the three targeted mutants was written into the tracker of a scratch copy of the tree, outside the
+project, and the bench was run on it with ``--only design,bench``. The copies were deleted afterwards.
+
+.. code-block:: text
+
+   latency count bit 0 stuck at 1, 10 of 12 runs fail:
+     [850653.7 ns] ERROR: update latency 4907 of chirp 6, but its last sample was written in core cycle 58852
+                   and the result arrival gives 4905..4906
+   second entry's offset never loaded, buffer_miss fails:
+     [654873.8 ns] ERROR: offset d 0, but the first sample of chirp 5 came 2 core cycles after its event
+   second entry's valid bit never set, buffer_miss fails:
+     [654873.8 ns] ERROR: 0 chirps fit the tone phases 13e5 4c61 of sample 22044 within their segments' offsets
+                   (lost or repeated samples)
+     [654873.8 ns] ERROR: update latency 270 outside 4608..6000
+
+The mutation check agrees. In the run after, mutant 27 (latency count) is caught by ``test=fullscale``, and
+mutants 100 (offset) and 108 (valid bit) by ``test=buffer_miss,seed=17``. The draw did not move, since neither
+the RTL nor the mutation seed changed. Both runs used ``--only bench,coverage,mutants -j 4``, the one before on
+a copy of commit af2f5eb and the one after on the tree with the bench changes. The results are
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before
+     - After
+   * - Bench
+     - 19 of 19 items
+     - 19 of 19 items
+   * - Line coverage (bar 90%)
+     - 98.892% (1428 of 1444)
+     - 98.892% (1428 of 1444)
+   * - Branch coverage (bar 90%)
+     - 98.281% (629 of 640)
+     - 98.281% (629 of 640)
+   * - Mutants, all modules (bar 85%)
+     - 26 of 30
+     - 27 of 30
+   * - Mutants, control logic (bar 70%)
+     - 18 of 20
+     - 20 of 20
+   * - Simulation time of the twelve runs
+     - 25.0 s
+     - 34.1 s
+
+The simulation time follows the load on the machine more than the bench. Runs with ``--only design,bench``
+gave 22.5 s before and 22.6 s and 31.2 s after, and the twelve runs of each build, timed one after the other
+outside the sign-off, took 28.9 s before and 26.8 s after. The longest update latency is now 5,322 cycles,
+in the buffer_miss run, and the workload's is still 4,786.
+
+Three mutants survive, the same three as before, and none has a cheap test:
+
+.. code-block:: text
+
+   all:  u_chirp_nco.next_set[106] stuck at 1
+         u_rx_capture.tag_q is never reset
+         u_chirp_nco.first_q is never reset
+
+``first_q`` acts only through ``sample_q & first_q`` and is loaded at the first edge after reset, before
+``sample_q`` can rise. ``tag_q`` is loaded at every clk_adc edge, at the latest with the first write of an entry.
+The check could not prove either in its time limit. ``next_set[106]`` moves the replica's start phase by 2^-22
+cycle, which only a reference of the replica inside the design would see.
+
+Each command below was run from the project's root with an output folder of its own: the first on a copy of
+commit af2f5eb, the mutant runs on their scratch copies and the others on the tree with the bench changes.
+
+.. code-block:: text
+
+   signoff run signoff/grafton_csync.toml --only bench,coverage,mutants -j 4      (before)
+   signoff run signoff/grafton_csync.toml --only design,bench -j 4                (each mutant copy)
+   signoff run signoff/grafton_csync.toml --only bench,coverage,mutants -j 4      (after)
+   signoff run signoff/grafton_csync.toml --only design,bench -j 4                (before and after, timing)
+
+Not run here: lock, gatesim on either netlist, the four-state runs, and every check after the bench.

@@ -126,6 +126,9 @@ package csync_tb_pkg;
     logic [31:0]     phase;
     logic [31:0]     status;
     longint          arrival_cycle;
+    longint          post_low;
+    longint          post_high;
+    logic            post_known;
   } result_t;
 
   // The replica words are those the NCO must use for the chirp: its chirp
@@ -133,6 +136,7 @@ package csync_tb_pkg;
   typedef struct packed {
     longint      core_cycle;
     longint      ref_cycle;
+    longint      ref_core_cycle;
     longint      position;
     logic [7:0]  fine;
     logic [31:0] frequency;

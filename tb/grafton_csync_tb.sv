@@ -141,6 +141,10 @@ module grafton_csync_tb;
   longint figure_resume_chirp = -1;
   longint figure_resume_restart = -1;
 
+  // Results whose latency the arrival pins to one or two cycles
+  int     timed_results = 0;
+  int     exact_results = 0;
+
   task automatic finish_run();
     if (figure_update_cycles >= 0) begin
       $display("FIGURE update_cycles %0d", figure_update_cycles);
@@ -151,6 +155,10 @@ module grafton_csync_tb;
     if (figure_resume_chirp >= 0) begin
       $display("FIGURE resume_from_chirp_cycles %0d", figure_resume_chirp);
       $display("FIGURE resume_from_restart_cycles %0d", figure_resume_restart);
+    end
+    if (timed_results > 0) begin
+      note($sformatf("%0d latencies checked against the sample timing, %0d of them to the cycle", timed_results,
+                     exact_results));
     end
     note($sformatf("test %s done after %0d core cycles, %0d errors", test_name, core_cycle, error_count));
     if (error_count == 0) begin
@@ -254,8 +262,15 @@ module grafton_csync_tb;
     core_edge_ns = $realtime;
   end
 
+  // Core edges before each clk_ref and hclk edge. The counters move after
+  // the edge, so a core edge at the same instant is not counted, as the
+  // synchronizer flop of the other domain does not see it either.
+  longint ref_edge_core = 0;
+  longint hclk_edge_core[8];
+
   always @(posedge clk_ref) begin
     ref_cycle <= ref_cycle + 1;
+    ref_edge_core = core_cycle;
   end
 
   always @(posedge clk_adc) begin
@@ -264,6 +279,7 @@ module grafton_csync_tb;
 
   always @(posedge hclk) begin
     hclk_cycle <= hclk_cycle + 1;
+    hclk_edge_core[(hclk_cycle + 1) % 8] = core_cycle;
   end
 
   // Unknown outputs (meaningful in a four-state simulator only)
@@ -339,6 +355,7 @@ module grafton_csync_tb;
 
     record.core_cycle = core_cycle;
     record.ref_cycle = ref_cycle;
+    record.ref_core_cycle = ref_edge_core;
     chirp_start_ns = $realtime - ref_period / 2.0;
     record.position = presented;
     record.fine = chirp_fine;
@@ -445,6 +462,11 @@ module grafton_csync_tb;
   // at the next edge
   longint      position_edge[longint];
 
+  // Pop of each sample from the FIFOs, as a core edge number
+  longint      edge_position[longint];
+  longint      pop_edge[longint];
+  longint      last_pop_edge = -8;
+
   always @(posedge clk_adc) begin
     #5;
     if (stream_on && use_case_samples && presented >= sample_total) begin
@@ -461,11 +483,30 @@ module grafton_csync_tb;
           {adc_i0, adc_q0, adc_i1, adc_q1} = tone_table[presented % 256];
         end
         adc_valid = 1'b1;
+        edge_position[adc_cycle] = presented;
       end
       position_edge[presented] = adc_cycle;
       presented = presented + 1;
     end else begin
       adc_valid = 1'b0;
+    end
+  end
+
+  // A sample enters the FIFOs at the second clk_adc edge after it is driven.
+  // Its write pointer passes two core flops, and the read side pops at most
+  // every other cycle, so at 2:1 a backlog delays later samples.
+  localparam int FIFO_VISIBLE = 3;
+
+  always @(posedge clk_adc) begin
+    longint written;
+    if (edge_position.exists(adc_cycle - 1)) begin
+      written = edge_position[adc_cycle - 1];
+      edge_position.delete(adc_cycle - 1);
+      pop_edge[written] = core_cycle + FIFO_VISIBLE;
+      if (pop_edge[written] < last_pop_edge + 2) begin
+        pop_edge[written] = last_pop_edge + 2;
+      end
+      last_pop_edge = pop_edge[written];
     end
   end
 
@@ -1428,6 +1469,54 @@ module grafton_csync_tb;
     bus_release();
   endtask
 
+  // Offset and update latency to the cycle, from the pop of the chirp's
+  // first sample and of the last sample of its window. The event cycle ends
+  // four core edges after the clk_ref edge of chirp_start (two synchronizer
+  // flops and the event register). A sample is written to port 0 in the
+  // cycle that ends eleven edges after its pop (sample register, replica 3,
+  // mixer 2, decimator 4, capture register), and the latency runs from that
+  // cycle to the first cycle in which the request is high.
+  localparam int EVENT_DELAY     = 4;
+  localparam int SAMPLE_TO_WRITE = 11;
+
+  function automatic void check_sample_timing(input result_t result, input int chirp_index, input longint position);
+    longint last;
+    longint offset;
+    longint write_end;
+    longint request;
+    longint low;
+    longint high;
+
+    last = position + 4 * window_offset + 4 * WINDOW_LENGTH - 1;
+    if (!pop_edge.exists(position) || !pop_edge.exists(last)) begin
+      fail($sformatf("no sample timing for chirp %0d (positions %0d to %0d)", chirp_index, position, last));
+      return;
+    end
+
+    offset = pop_edge[position] - chirps[chirp_index].ref_core_cycle - EVENT_DELAY;
+    if (longint'(result.offset) != offset) begin
+      fail($sformatf("offset d %0d, but the first sample of chirp %0d came %0d core cycles after its event",
+                     result.offset, chirp_index, offset));
+    end
+
+    // The result request follows the words request by one cycle
+    if (!result.post_known) begin
+      return;
+    end
+    write_end = pop_edge[last] + SAMPLE_TO_WRITE;
+    request = write_end - 1 + longint'(result.latency) + (tracker_config.enable ? 1 : 0);
+    low = result.post_low + 1 - (request - longint'(result.latency));
+    high = result.post_high - (request - longint'(result.latency));
+    timed_results = timed_results + 1;
+    if (low == high) begin
+      exact_results = exact_results + 1;
+    end
+    if (request <= result.post_low || request > result.post_high) begin
+      fail($sformatf("update latency %0d of chirp %0d, but its last sample was written in core cycle %0d and the result arrival gives %0d..%0d",
+                     result.latency, chirp_index, write_end, low, high));
+    end
+  endfunction
+
   function automatic void check_result(input result_t result);
     longint      position;
     int          chirp_index;
@@ -1552,6 +1641,10 @@ module grafton_csync_tb;
                    + longint'(result.latency);
     end
 
+    if (chirp_index >= 0) begin
+      check_sample_timing(result, chirp_index, position);
+    end
+
     // The latency must place the post just before the result's arrival
     if (check_post_time && post_cycle > 0
         && (result.arrival_cycle < post_cycle - POST_EARLY || result.arrival_cycle > post_cycle + POST_LATE)) begin
@@ -1608,9 +1701,19 @@ module grafton_csync_tb;
     previous_post_cycle = post_cycle;
   endfunction
 
+  // The register file takes a result request at the first hclk edge after
+  // it rises and raises irq three edges later, so the request rose at a core
+  // edge between hclk edges h-4 and h-3.
+  longint irq_post_low = 0;
+  longint irq_post_high = 0;
+  bit     irq_fresh = 1'b0;
+
   always @(negedge hclk) begin
     if (irq && !irq_seen) begin
       last_irq_cycle = core_cycle;
+      irq_post_low = hclk_edge_core[(hclk_cycle + 4) % 8];
+      irq_post_high = hclk_edge_core[(hclk_cycle + 5) % 8];
+      irq_fresh = 1'b1;
     end
     irq_seen = irq;
   end
@@ -1621,6 +1724,10 @@ module grafton_csync_tb;
       wait (results_on && irq === 1'b1);
       read_result(result);
       result.arrival_cycle = last_irq_cycle;
+      result.post_low = irq_post_low;
+      result.post_high = irq_post_high;
+      result.post_known = irq_fresh;
+      irq_fresh = 1'b0;
       results.push_back(result);
       check_result(result);
       wait_hclk(2);
@@ -2067,11 +2174,16 @@ module grafton_csync_tb;
   // Test: chirp interval shorter than the processing
   // --------------------------------------------------------------------------
 
-  // clk_ref at 14.5 ns makes an interval 4,350 core cycles long, below the
-  // processing of one frame, so a window waits for the engine and the next
-  // chirp finds both buffers taken. The converter runs at 2:1 so that a
-  // window still fits in an interval.
-  localparam real SHORT_REF_PERIOD = 14.5;
+  // clk_ref at 15.502 ns makes an interval about 4,650 core cycles long,
+  // below the processing of one frame, so each window waits for the engine
+  // a little longer than the one before, until a chirp finds both buffers
+  // taken. The interval is still long enough for the window after a waiting
+  // one to open on the buffer just released and complete before the waiting
+  // frame posts, which fills both entries of the tracker. The converter runs
+  // at 2:1 so that a window still fits in an interval. An interval of about
+  // 2,325.4 samples moves each chirp's first sample against its event, so
+  // the offsets differ from chirp to chirp.
+  localparam real SHORT_REF_PERIOD = 15.502;
   localparam int  SHORT_CHIRPS     = 9;
 
   // Chirps counted when a result arrives: those that started this many core

@@ -97,8 +97,8 @@ Known open points, each found by a test, a probe or reading:
 - In release 1.0's RTL, when a chirp interval is shorter than the processing time (outside the specified
   clocks), the result before a waiting window reports the waiting chirp's sample index, offset and latency,
   and the next result repeats them. The testbench run ``+test=buffer_miss`` found it, and the tracker is
-  fixed after the release (design review, row C7). Six mutants of that RTL's draw survive, among them three
-  in the new tracker entries (runs/bench.rst).
+  fixed after the release (design review, row C7). The bench now checks each result's offset and update
+  latency against the samples' timing, and three mutants of that RTL's draw survive (runs/bench.rst).
 - The testbench runs in Verilator's two-state simulation. The four-state runs in Icarus
   (scripts/reset_xcheck.sh and scripts/stop_xcheck.sh) cover reset with the core idle and a clock stop and
   restart, on the synthesized netlist, not the whole workload.
