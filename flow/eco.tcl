@@ -151,9 +151,11 @@ global_route -end_incremental -congestion_iterations 5 -allow_congestion \
 # The block is routed again from these global routes, so the diodes and
 # layer jumps that the global routes need go in here as well, as in the
 # global routing stage. In run O the round's detailed route left 92 nets
-# over the antenna rule with the diodes from the detailed routes alone.
+# over the antenna rule with the diodes from the detailed routes alone. The
+# repair's own incremental route is let through with congestion, as the one
+# above is: without that, run P stopped here with GRT-0232 after 675 diodes.
 set start [clock seconds]
-repair_antennas -iterations 3 -ratio_margin 30
+repair_antennas -iterations 3 -ratio_margin 30 -allow_congestion
 stage_time "repair_antennas on the new global routes" $start
 check_placement -verbose
 
