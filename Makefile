@@ -150,7 +150,7 @@ $(OUT)/5_3_fill.odb: $(call sha,$(OUT)/5_2_route.odb flow/fill.tcl flow/common.t
 	$(call stage,5_3_fill,$(OPENROAD) flow/fill.tcl)
 
 # A detailed route again where the repair round left violations
-$(OUT)/5_5_cleanup.odb: $(call sha,$(OUT)/5_4_eco.odb flow/route_cleanup.tcl flow/common.tcl)
+$(OUT)/5_5_cleanup.odb: $(call sha,$(OUT)/5_4_antenna.odb flow/route_cleanup.tcl flow/common.tcl)
 	$(call stage,5_5_cleanup,$(OPENROAD) flow/route_cleanup.tcl)
 
 $(OUT)/6_final.odb: $(call sha,$(OUT)/5_5_cleanup.odb flow/final.tcl flow/common.tcl)
@@ -165,6 +165,11 @@ eco: $(OUT)/5_4_eco.odb
 
 $(OUT)/5_4_eco.odb: $(call sha,$(OUT)/5_3_fill.odb $(SDC_FUNC) flow/eco.tcl flow/common.tcl)
 	$(call stage,5_4_eco,$(OPENROAD) flow/eco.tcl)
+
+# Diodes in filler slots for the nets that the repair round leaves over the
+# antenna rule, with only those nets routed again
+$(OUT)/5_4_antenna.odb: $(call sha,$(OUT)/5_4_eco.odb flow/antenna_eco.tcl flow/common.tcl)
+	$(call stage,5_4_antenna,env STAGE_LOG=$(OUT)/logs/5_4_antenna.log $(OPENROAD) flow/antenna_eco.tcl)
 
 grt: $(OUT)/reports/5_1_global_route.summary
 route: $(OUT)/6_final.gds $(OUT)/reports/6_final.summary $(OUT)/reports/6_final_ff_n40C_1v95.summary
@@ -325,12 +330,12 @@ power-sources: $(OUT)/2_5_pdn.odb
 	@$(ODB_PY) flow/power_sources.py $(OUT)/2_5_pdn.odb 2>/dev/null | sed -n '/^\[power\]/,$$p'
 
 # The whole sign-off: every level to GDS, the command, then the project's own
-# checks. A failing own check stops make; its bad cases run as well.
-# The own checks run whatever the verdict, and make then ends with the
-# command's status.
+# checks. The own checks run whatever the verdict, and with -k a failing one
+# does not stop the others (run P stopped at the clock skew). make then ends
+# with a failure if any own check failed, else with the command's status.
 signoff: route views
 	status=0; signoff run $(CONFIG) --record -j $(NUM_THREADS) || status=$$?; \
-	$(MAKE) own-checks && exit $$status
+	$(MAKE) -k own-checks && exit $$status
 
 own-checks: check-floorplan check-floorplan-bad scan-shift scan-shift-bad scan-shift-placed scan-shift-placed-bad reset-xcheck reset-xcheck-bad \
             stop-xcheck stop-xcheck-bad \

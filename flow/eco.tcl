@@ -155,7 +155,7 @@ global_route -end_incremental -congestion_iterations 5 -allow_congestion \
 # repair's own incremental route is let through with congestion, as the one
 # above is: without that, run P stopped here with GRT-0232 after 675 diodes.
 set start [clock seconds]
-repair_antennas -iterations 3 -ratio_margin 30 -allow_congestion
+repair_antennas -jumper_only -iterations 3 -ratio_margin 30 -allow_congestion
 stage_time "repair_antennas on the new global routes" $start
 check_placement -verbose
 

@@ -13,13 +13,13 @@ source $::env(FLOW_SCRIPTS)/common.tcl
 
 read_physical_views
 read_timing_views
-read_db $out/5_4_eco.odb
+read_db $out/5_4_antenna.odb
 set reports $out/reports
 file mkdir $reports
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
 
-set count [string trim [exec sh -c "grep -c '^violation type' $reports/5_4_eco_drc.rpt || true"]]
-puts "route cleanup: $count violations in the repair round's report"
+set count [string trim [exec sh -c "grep -c '^violation type' $reports/5_4_antenna_drc.rpt || true"]]
+puts "route cleanup: $count violations in the antenna stage's report"
 
 if {$count > 0} {
   remove_fillers
