@@ -6,7 +6,7 @@
 # detailed routes, slew and load, setup at ss and hold at both corners. The
 # cells that the round adds or resizes are legalized with every other cell
 # held in place. Every signal wire is then cleared, the block is routed
-# globally again, diodes and layer jumps go in on the new global routes, and
+# globally again, layer jumps go in on the new global routes, and
 # the detailed router routes the block once more. Fillers are taken out
 # first and put back last.
 
@@ -148,9 +148,9 @@ puts "eco: wires cleared on $cleared nets"
 global_route -end_incremental -congestion_iterations 5 -allow_congestion \
   -congestion_report_file $reports/5_4_eco_congestion.rpt
 
-# The block is routed again from these global routes, so the diodes and
-# layer jumps that the global routes need go in here as well, as in the
-# global routing stage. In run O the round's detailed route left 92 nets
+# The block is routed again from these global routes, so the layer jumps
+# that they need go in here. Diodes here added 49 mm of congested wire in
+# run P and no antenna gain, so they wait for the antenna stage. In run O the round's detailed route left 92 nets
 # over the antenna rule with the diodes from the detailed routes alone. The
 # repair's own incremental route is let through with congestion, as the one
 # above is: without that, run P stopped here with GRT-0232 after 675 diodes.

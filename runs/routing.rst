@@ -555,3 +555,88 @@ and ended clean with 156 nets over the antenna rule. The repair round started fr
 at +0.052 ns, and its first detailed route ended clean after 14 iterations (1,702 s) with 92 nets over the
 antenna rule, against 137 in run N. Its second detailed route after 540 diodes was stopped at its second
 iteration, so that run N's sign-off had the machine, and run O has no final database.
+Trial: unit gate clones at placement
+====================================
+
+The routed trunk of run O spread its sinks over 0.821 ns, and its latest sinks hung under the widest unit
+gates. A trial of the clock tree stage on run N's placement split every unit gate with more than 128 sinks,
+or whose sinks spanned more than 500 um (width plus height), into clusters, and gave each cluster beyond the
+first a copy of the gate on the same clock, enable and test enable. 24 gates were split, with 31 copies (the
+decimator's accumulator gate five ways), and every gate then moved to its own sinks as before.
+scripts/clock_skew.py on the two clock tree databases gave the following figures for clk_core at ss, with
+parasitics estimated from placement.
+
+==========================================  ===========  ===========  ==========
+Tree                                        Earliest     Latest       Skew
+==========================================  ===========  ===========  ==========
+planned trunk (run O)                       3.709        3.906        0.198
+planned trunk with gate copies (trial)      3.630        3.851        0.221
+==========================================  ===========  ===========  ==========
+
+The copies gained 0.055 ns of insertion delay and lost 0.023 ns of skew. The common path takes most of the
+delay (0.45 ns to the root gate's clock pin, 0.46 ns through it, 0.67 ns from head to tap and up to 0.8 ns from
+tap to gate at ss), so the leaves were not what held the figure. The copies also add latches that the
+synthesized netlist does not have, which the equivalence check would have to match. The change was not
+taken into the flow, and the trial was not routed.
+
+Run P: the planned trunk from an empty build folder, and the antenna stage
+==========================================================================
+
+Run P is ``make signoff NUM_THREADS=8`` in an empty build folder on the RTL of commit 48b5b6e (merged in
+main) with the flow of commit af2f5eb: the planned core trunk, and a repair round with 30% slew and load
+margins, no ``buf_1`` or ``clkbuf_1`` in its repair, a 0.1 ns setup margin, and a second antenna repair on the
+round's new global routes. Every stage up to detailed routing gave run O's figures (global placement 1,337 s,
+clock tree 484 s, global routing WNS -0.722 ns with no overflow, detailed routing 1,421 s, clean, 156 antenna
+nets). The make stopped in the repair round with GRT-0232 in the incremental route of the second antenna
+repair. With that repair let through congestion (commit 0a7b1cf) the same make went on from the repair round:
+it started from WNS -1.674 ns on extracted parasitics, ended at +0.036 ns on its own parasitics, and its
+detailed route ended clean with 117 antenna nets. The sign-off run on that database gave SIGNOFF OPEN with 25
+checks passed, setup -0.206 ns on haddr[8] to hrdata[2], 343 slew pins at ss (a 127 um net routed with 0.4 pF)
+and 117 antenna nets.
+
+The diodes of the second antenna repair had made the round's route 49 mm longer than the same round with layer
+jumps alone, which was run beside it in a copy at 6 threads (3,802,159 against 3,753,370 um, 117 against 116
+antenna nets). The flow was changed to jumps alone and to a new antenna stage (commit 35941bd): one
+``diode_2`` one site inside the filler of four sites or more nearest to each violating pin, no other cell
+moved, and only the nets with a diode routed again. The jumps-only round's database and the antenna stage,
+run on it in a copy at 6 threads, were copied into the build folder with their input hashes, and ``make
+signoff NUM_THREADS=12`` went on from the clean-up stage to the views, the sign-off run and the own checks.
+This is the database of release 1.1, and it was not built by one make from an empty folder.
+
+The antenna stage placed 135 diodes on 116 nets. Its router stopped with DRT-1231 on a flop's RESET_B pin that
+no diode touched, and the restart routed the whole block again (ten iterations, 0 violations, 1,804 s), so it
+ended with 72 antenna nets, not none. The same stage on the first database of run P ended with 437 router
+violations after 24 iterations. The sign-off run (runs/signoff.csv) gave:
+
+.. code-block:: text
+
+   OPEN  antenna      0 of 1 items passed
+         fail nets: 72 nets break an antenna rule: _029213_ on met2 at _081787_/B2 (ratio 430.34, at most 400.00) ...
+   OPEN  electrical   11 of 19 items passed
+         fail slew/func/ss_100C_1v60: 58 pins over; worst u_frame_buffer.g_ram[6].u_ram.u_macro/din0[9] 2.103 ns
+         fail capacitance/func/ss_100C_1v60: 5 pins over; worst wire19072/X 187.4 fF (at most 181.3)
+   OPEN  slack        44 of 45 items passed
+         fail setup/func/ss_100C_1v60: -0.14328 ns, u_rx_capture.u_sync_run_state1.d to sample_index[24];
+         6 of 12933 endpoints miss, by 0.505 ns in all
+   OPEN  clocks       23 of 25 items passed
+         fail slew/func/tt_025C_1v80: 294.48 ps (at most 150), event_id[1]$_DFF_PN0_/CLK; 119 of 6221 pins over
+   SIGNOFF OPEN grafton_csync (not signed off): 25 passed; open: antenna, slack, clocks, electrical
+
+Every own check passed except the clock skew, and each bad case was refused. scripts/clock_skew.py on the
+final database gave clk_core 3.870 to 4.686 ns at ss (skew 0.816 ns) and hclk 3.517 ns, the other domains and
+every domain at ff passing. The table compares the two releases.
+
+==============================  ==================  ==================
+Figure                          Run N (1.0)         Run P (1.1)
+==============================  ==================  ==================
+Setup WNS at ss                 -0.168 ns           -0.143 ns
+Endpoints missing setup         14                  6
+clk_core insertion at ss        6.738 ns            4.686 ns
+clk_core skew at ss             1.294 ns            0.816 ns
+hclk insertion at ss            3.563 ns            3.517 ns
+Slew pins over at ss            140                 58
+Clock pins over 150 ps at tt    125                 119
+Antenna nets                    137                 72
+==============================  ==================  ==================
+
+Not done: a rebuild of release 1.1 from an empty folder in one make, and a run with ``--release``.

@@ -180,3 +180,13 @@ area without the macros.
      - 0 (router, first route of the repair round)
      - 454,387 (synthesis)
      - routing.rst
+   * - P, planned trunk, repair round with jumps, antenna stage (release 1.1)
+     - 48b5b6e / 35941bd
+     - antenna stage, clean; GDS; views; sign-off run
+     - -0.143 (sign-off)
+     - -0.505
+     - met
+     - 0
+     - 0 (router and drc deck)
+     - 454,387 (synthesis)
+     - routing.rst

@@ -11,35 +11,34 @@ notes with the pin order are in doc/integration.rst.
 
 ![Routed block](runs/grafton_csync_routed.png)
 
-The block after run N (runs/routing.rst): the SRAM ring around the transform engine, the receive, estimator,
+The block after run P (runs/routing.rst): the SRAM ring around the transform engine, the receive, estimator,
 tracker and register-file column on the west side, the converter, chirp and AHB pins packed under that column
 on the south edge, and the core clock's root under its pins on the north edge.
 
 ## Status
 
-The design is **not signed off**. Release 1.0 is the routed block of run N, built from commit d05d8e4 (RTL of
-commit 8b27762, flow of commit 9a70098). Its recorded sign-off run (runs/signoff.csv) failed the crossings
-check on a stale configuration entry, since removed, and the run with the release bars on the same database
-gives SIGNOFF FAIL, with 26 checks passed and antenna, slack, clocks and electrical failed, since the release bars fail every open item (runs/routing.rst). RTL freeze is declared at the RTL of commit 36aacfb, and the RTL of
-commit 8b27762 changes it for three reasons given in the specification (section 10.1). The figures in the
-following table come from run N and that sign-off run unless a row names another source. Each miss stands in
-signoff/pending.
+The design is **not signed off**. Release 1.1 is the routed block of run P (runs/routing.rst), with the RTL of
+commit 48b5b6e and the flow of commit 35941bd. Its recorded sign-off run (runs/signoff.csv) gives SIGNOFF
+OPEN, with 25 checks passed and antenna, slack, clocks and electrical open, each in signoff/pending. Its
+repair round and antenna stage ran at 6 threads in copies of the build folder, and the rest by `make signoff`,
+so it was not built by one make from an empty folder. The rows of the following table that name run P come
+from that run; the others are run N's (release 1.0, commit d05d8e4) and were not measured again.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock at ss_100C_1v60 with 5% OCV | 13.333 ns, setup met | WNS -0.168 ns on 14 of 12,828 endpoints (TNS -1.177 ns), the dechirp mixer's products, launched 1.03 ns after capture (pending) | signoff run, run N |
+| Clock at ss_100C_1v60 with 5% OCV | 13.333 ns, setup met | WNS -0.143 ns on 6 of 12,933 endpoints (TNS -0.505 ns), into the receive sample index (pending) | signoff run, run P |
 | Hold at ss, tt and ff | met in both modes | met; worst +0.258 ns at ss, +0.086 ns at tt and +0.013 ns at ff in func, +0.323, +0.086 and +0.013 ns in shift | signoff run, run N |
-| Clock skew per domain | 0.6 ns at ss and ff | clk_core 1.294 ns at ss (pending), 0.364 ns at ff; clk_adc 0.211, hclk 0.275, clk_ref 0.176 ns at ss | scripts/clock_skew.py, run N |
-| Insertion delay per domain | 3.5 ns at ss and ff | clk_core 6.738 ns at ss (pending), 2.394 ns at ff; hclk 3.563 ns at ss (pending); clk_adc 2.604, clk_ref 2.371 ns at ss | scripts/clock_skew.py, run N |
-| Clock pin slew | 150 ps at tt | 283.17 ps on 125 of 6,168 clock pins (pending) | signoff run, run N |
+| Clock skew per domain | 0.6 ns at ss and ff | clk_core 0.816 ns at ss (pending); every other domain and corner passes | scripts/clock_skew.py, run P |
+| Insertion delay per domain | 3.5 ns at ss and ff | clk_core 4.686 ns at ss (pending), hclk 3.517 ns at ss (pending); clk_adc and clk_ref pass, every domain passes at ff | scripts/clock_skew.py, run P |
+| Clock pin slew | 150 ps at tt | 294.48 ps on 119 of 6,221 clock pins (pending) | signoff run, run P |
 | Recovery and removal, every reset | met at ss and ff | met; worst recovery +1.163 ns (core, ss), worst removal +0.170 ns (clk_adc, ff) | scripts/reset_timing.py, run N |
 | Core reset release | within one 13.333 ns cycle at ss and ff | met, with 1.163 ns of recovery slack at ss and 8.189 ns at ff | scripts/reset_timing.py, run N |
 | Starting utilization | 45% | 45.0% at floorplan (every instance over the core), 46.1% after placement | check_floorplan, run N |
 | Outline | about 1.5:1, long side south; 4.4 to 4.6 mm2 | die 2,617.40 x 1,754.40 um (4.59 mm2), core 2,597.16 x 1,732.64 um | run N |
 | Routing | no overflow, no violation, met1 to met5 | no overflow, 0 router violations, drc deck 0, lvs pass, met1 to met5 | signoff run, run N |
-| Antenna | no net over the rule | 137 nets (pending) | signoff run, run N |
+| Antenna | no net over the rule | 72 nets (pending) | signoff run, run P |
 | Static IR drop | 3% per rail | 0.36% on VPWR (6.48 mV) and 0.34% on VGND, fed at all 254 strap ends (estimate: the SRAMs' power is assumed) | signoff run of the power and IR checks, run N |
-| Electrical (slew, capacitance, fanout) | within the library limits in both modes | 140 pins over the slew limit at ss (worst 2.154 ns), capacitance over on 6 pins at ss (pending) | signoff run, run N |
+| Electrical (slew, capacitance, fanout) | within the library limits in both modes | 58 pins over the slew limit at ss (worst 2.103 ns, SRAM din0), capacitance over on 5 pins at ss (pending) | signoff run, run P |
 | Clock stop and restart | no unknown output | none at 41,302 edges across 24 stops (four-state) | scripts/stop_xcheck.sh on the synthesized netlist |
 | Stop and restart run | 10 clk_adc and hclk stops, 2 clk_core stops in under 50,000 cycles; no lost or repeated sample; data within 10 clk_adc cycles | 30 of 30 figures pass: 16 clk_adc, 13 hclk and 2 clk_core stops in 48,927 cycles, none lost or repeated, data within 8 cycles | scripts/check_stop_restart.py on the testbench's stop_restart run |
 | Update latency | at most 6,000 core cycles | 4,786 | testbench workload |
@@ -49,7 +48,7 @@ signoff/pending.
 | Scan shift | every chain | 16 chains, 6,168 flops, each scan_out equal to its scan_in delayed by the chain length | flow/scan_shift.py on the final netlist, run N |
 | Cells | about 36,000 (limit 72,000) | 59,190 synthesized, 70,315 placed in the final netlist | signoff run, run N |
 | Coverage | 90% of lines and branches | 98.745% of lines, 97.812% of branches | signoff run, run N |
-| Mutants | 85% of all, 70% of control | 27 of 30 (90.0%), 19 of 20 (95.0%) | signoff run, run N |
+| Mutants | 85% of all, 70% of control | 27 of 30, 20 of 20 | signoff run, run P |
 | Hand-off views | every view read back | GDS, LEF, three Liberty models, two netlists, three SPEF and six SDC read back | make views, run N |
 
 Commits after the release carry two changes that release 1.0 does not contain: the tracker keeps each
