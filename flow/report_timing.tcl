@@ -29,7 +29,18 @@ if {[string match 3_* $stage]} {
   } elseif {[string match 5_1* $stage]} {
     estimate_parasitics -global_routing
   } else {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    # Extraction alone leaves the timer on pin loads only: in run P the final
+    # report read 8 fF on a net where sign-off read 31 fF, and a setup slack
+    # of 2.680 ns where sign-off read -0.143 ns. The extracted wires are
+    # written out and read back, with the corner's rule set as in the
+    # repair round.
+    set rule [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file \
+      $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rule.calibre
+    file mkdir $out/reports
+    write_spef $out/reports/$tag.spef
+    read_spef $out/reports/$tag.spef
   }
 }
 
