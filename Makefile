@@ -166,8 +166,11 @@ eco: $(OUT)/5_4_eco.odb
 $(OUT)/5_4_eco.odb: $(call sha,$(OUT)/5_3_fill.odb $(SDC_FUNC) flow/eco.tcl flow/common.tcl)
 	$(call stage,5_4_eco,$(OPENROAD) flow/eco.tcl)
 
-# Diodes in filler slots for the nets that the repair round leaves over the
-# antenna rule, with only those nets routed again
+# The last repair on the extracted routes, and diodes in free row slots for
+# the nets over the antenna rule, in one session, so that after the first
+# round only the changed nets are routed again. The stage reads the
+# constraints as well; they reach it through the repair round's database,
+# of which they are an input.
 $(OUT)/5_4_antenna.odb: $(call sha,$(OUT)/5_4_eco.odb flow/antenna_eco.tcl flow/common.tcl)
 	$(call stage,5_4_antenna,env STAGE_LOG=$(OUT)/logs/5_4_antenna.log $(OPENROAD) flow/antenna_eco.tcl)
 

@@ -1,18 +1,35 @@
 # ----------------------------------------------------------------------------
-# antenna_eco.tcl    Diodes in filler slots for the last antenna nets
+# antenna_eco.tcl    Last repair on the routes, and diodes for antenna nets
 # ----------------------------------------------------------------------------
 #
 # repair_antennas legalizes its diodes by moving their neighbours, so a second
 # round after the repair round's detailed route broke the kept wires (run N:
 # 122 router violations after 20 iterations) or, routed from nothing, did not
 # converge either (163 after 15). Here each gate pin that breaks the rule gets
-# one diode in the nearest filler slot, no other cell moves, and only the
-# nets that gained a diode lose their wires and are routed again.
+# one diode in the nearest free slot of its row, no other cell moves, and only
+# the nets that gained a diode lose their wires and are routed again.
+#
+# The first detailed_route of a session routes every net again: in run P the
+# stage's single round took 116 nets to 72, of which 40 were new, with ratios
+# of 4 to 81% of the limit before it, so a margin cannot foresee them. The
+# rounds therefore stay in one session, where the router keeps its state and
+# a later round routes the changed nets only: up to four rounds, each on the
+# pins that the previous one left over the rule (on run P's repair round, 6
+# threads: 116 nets, then 85 after the first round's full route of 1,929 s,
+# 33 after the second round's route of 317 s and 29 after the third's of 355
+# s). The second round also repairs slew, load, setup and hold on the
+# extracted routes.
 
 source $::env(FLOW_SCRIPTS)/common.tcl
 
 read_physical_views
+read_corner_views
 read_db $out/5_4_eco.odb
+read_built_constraints
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_parasitics_model
+restrict_cells
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set reports $out/reports
 file mkdir $reports
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
@@ -51,28 +68,53 @@ proc violating_pins {report} {
   return [dict keys $pins]
 }
 
-set before [check_antennas -report_file $reports/5_4_antenna_before.rpt]
-set targets [violating_pins $reports/5_4_antenna_before.rpt]
-puts "antenna eco: $before nets, [llength $targets] pins over the rule"
-
 # ----------------------------------------------------------------------------
-# Filler slots
+# Free slots
 # ----------------------------------------------------------------------------
 
 # A diode that abuts a cell can take the access point of its pin (DRT-1231
-# on a flop's RESET_B in the first trial on run P), so a slot is a filler of
-# four sites or more, and the diode stands one site in from its left edge.
+# on a flop's RESET_B in the first trial on run P), so a slot leaves one site
+# free on each side: a gap of four sites or more in a row holds a diode one
+# site in from its left end, and every further three sites another.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set rows [dict create]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] ne "CORE_SPACER" || [$master getWidth] < $diode_width + 2 * $site_width} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  dict lappend rows $y [list [expr {$x + $site_width}] [$inst getName] [$inst getOrient]]
-}
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+proc free_slots {} {
+  global block site_width row_height diode_width
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+      dict lappend taken $y [list [$box xMin] [$box xMax]]
+    }
+  }
+  set slots [dict create]
+  set count 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [$box yMin]
+    set edges {}
+    if {[dict exists $taken $y]} {
+      set edges [lsort -integer -index 0 [dict get $taken $y]]
+    }
+    set x [$box xMin]
+    foreach edge [concat $edges [list [list [$box xMax] [$box xMax]]]] {
+      lassign $edge x0 x1
+      set x0 [expr {min($x0, [$box xMax])}]
+      for {set slot [expr {$x + $site_width}]} {$slot + $diode_width + $site_width <= $x0} \
+          {incr slot [expr {$diode_width + $site_width}]} {
+        dict lappend slots $y [list $slot "${y}_$slot" [$row getOrient]]
+        incr count
+      }
+      set x [expr {max($x, $x1)}]
+    }
+  }
+  puts "antenna eco: $count free slots"
+  return $slots
+}
 
 proc nearest_slot {px py} {
   global rows row_height reach used
@@ -95,97 +137,204 @@ proc nearest_slot {px py} {
 }
 
 # ----------------------------------------------------------------------------
-# Diodes
-# ----------------------------------------------------------------------------
-
-array set used {}
-set placements {}
-set missed 0
-foreach target $targets {
-  lassign $target net_name pin_name
-  set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  set net [$block findNet $net_name]
-  if {$inst eq "NULL" || $net eq "NULL"} {
-    error "antenna eco: $pin_name or $net_name not in the database"
-  }
-  set box [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getBBox]
-  set slot [nearest_slot [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  if {$slot eq ""} {
-    puts "antenna eco: no filler slot within 40 um of $pin_name"
-    incr missed
-    continue
-  }
-  set used([lindex $slot 2]) 1
-  lappend placements [concat $slot [list $net]]
-}
-
-remove_fillers
-set nets [dict create]
-set index 0
-foreach placement $placements {
-  lassign $placement x y filler orient net
-  set diode [odb::dbInst_create $block $diode_master antenna_eco_$index]
-  $diode setOrient $orient
-  $diode setLocation $x $y
-  $diode setPlacementStatus FIRM
-  [$diode findITerm DIODE] connect $net
-  dict set nets [$net getName] $net
-  incr index
-}
-puts "antenna eco: $index diodes placed, $missed pins without a slot, on [dict size $nets] nets"
-global_connect
-check_placement -verbose
-
-# ----------------------------------------------------------------------------
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
 
-set start [clock seconds]
-global_route -start_incremental
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental -congestion_iterations 5 -allow_congestion
-
 # The router can stop with DRT-1231 on a pin of a net that was not touched
-# (a flop's RESET_B in the trial on run P). That pin's cell then loses the
-# wires of its nets too, and the route starts again. The pin is read from
-# the stage's log, which the router writes before it stops.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $reports/5_4_antenna_drc.rpt -droute_end_iter 24 -verbose 1} message]} {
-    break
-  }
-  if {$attempt == 4 || ![string match *DRT-1231* $message]} {
-    error "antenna eco: detailed_route stopped: $message"
-  }
-  set file [open $::env(STAGE_LOG)]
-  set pin ""
-  foreach line [split [read $file] "\n"] {
-    regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
-  }
-  close $file
-  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-  if {$inst eq "NULL"} {
-    error "antenna eco: DRT-1231 on a pin that the log does not name ($pin)"
-  }
-  puts "antenna eco: DRT-1231 on $pin, its cell's nets lose their wires"
+# (a flop's RESET_B, twice on run P's database). That pin's cell then loses
+# the wires of its nets too, and the route starts again. The pins are read
+# from the part of the stage's log that the attempt wrote before it stopped.
+proc route_changed {nets drc} {
+  global block
   global_route -start_incremental
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK RESET} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
   }
   global_route -end_incremental -congestion_iterations 5 -allow_congestion
+  for {set attempt 1} {1} {incr attempt} {
+    set mark [file size $::env(STAGE_LOG)]
+    if {![catch {detailed_route -output_drc $drc -droute_end_iter 24 -verbose 1} message]} {
+      return
+    }
+    if {$attempt == 4 || ![string match *DRT-1231* $message]} {
+      error "antenna eco: detailed_route stopped: $message"
+    }
+    set file [open $::env(STAGE_LOG)]
+    seek $file $mark
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+    close $file
+    set cells {}
+    foreach {line pin} $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "antenna eco: DRT-1231 on a pin that the log does not name ($pin)"
+      }
+      puts "antenna eco: DRT-1231 on $pin, its cell's nets lose their wires"
+      lappend cells $inst
+    }
+    if {![llength $cells]} {
+      error "antenna eco: DRT-1231 without a pin in the stage's log"
+    }
+    global_route -start_incremental
+    foreach inst $cells {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK RESET} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    global_route -end_incremental -congestion_iterations 5 -allow_congestion
+  }
 }
-stage_time "antenna eco routing" $start
 
+# ----------------------------------------------------------------------------
+# Repair on the routes
+# ----------------------------------------------------------------------------
+
+# The repair round sizes and buffers on the routes before its own, and its
+# route of the whole block moves every wire: in run P it met +0.036 ns on
+# the old routes and sign-off read -0.143 ns, with 58 pins over the slew
+# limit. After the first round here the routes stay, so slew, load, setup
+# and hold are repaired once more on their extraction, and only the nets on
+# changed cells are routed again, with the next round's diodes.
+proc repair_on_routes {} {
+  global block out
+  set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+  define_process_corner -ext_model_index 0 X
+  foreach {corner rule} {ss max tt nom ff min} {
+    extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.$rule.calibre
+    write_spef $out/5_4_antenna_$corner.spef
+  }
+  foreach corner {ss tt ff} {
+    read_spef -corner $corner $out/5_4_antenna_$corner.spef
+  }
+  puts "antenna eco: before the repair on the routes"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_violation_counts
+
+  array set before {}
+  foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
+  repair_design -slew_margin 30 -cap_margin 30
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10
+  unset_dont_use {*dlygate* *clkdlybuf*}
+  repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+  set_dont_use {*dlygate* *clkdlybuf*}
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set nets [dict create]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+        && [lindex $before($name) 1] eq [$inst getLocation]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  puts "antenna eco: repair on the routes changed $changed cells on [dict size $nets] nets"
+  return $nets
+}
+
+# ----------------------------------------------------------------------------
+# Rounds
+# ----------------------------------------------------------------------------
+
+remove_fillers
+array set used {}
+set index 0
+set routed 0
+for {set round 1} {$round <= 4} {incr round} {
+  set repaired [dict create]
+  if {$round == 2} {
+    set repaired [repair_on_routes]
+  }
+  set nets $repaired
+  set count [check_antennas -report_file $reports/5_4_antenna_round$round.rpt]
+  set targets [violating_pins $reports/5_4_antenna_round$round.rpt]
+  puts "antenna eco: round $round, $count nets, [llength $targets] pins over the rule"
+  if {![llength $targets] && ![dict size $nets]} {
+    break
+  }
+  set rows [free_slots]
+  array unset used
+  set missed 0
+  set placed 0
+  foreach target $targets {
+    lassign $target net_name pin_name
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "antenna eco: $pin_name not in the database"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    set net [$iterm getNet]
+    # A net that the repair changed is routed again in any case, and is
+    # judged in the next round.
+    if {$net eq "NULL" || [dict exists $repaired [$net getName]]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set slot [nearest_slot [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {$slot eq ""} {
+      puts "antenna eco: no free slot within 40 um of $pin_name"
+      incr missed
+      continue
+    }
+    lassign $slot x y name orient
+    set used($name) 1
+    set diode [odb::dbInst_create $block $diode_master antenna_eco_$index]
+    $diode setOrient $orient
+    $diode setLocation $x $y
+    $diode setPlacementStatus FIRM
+    [$diode findITerm DIODE] connect $net
+    dict set nets [$net getName] $net
+    incr index
+    incr placed
+  }
+  puts "antenna eco: round $round, $placed diodes placed, $missed pins without a slot, [dict size $nets] nets to route"
+  global_connect
+  check_placement -verbose
+  set start [clock seconds]
+  route_changed $nets $reports/5_4_antenna_drc.rpt
+  incr routed
+  stage_time "antenna eco round $round routing" $start
+}
+
+# With nothing to route here, the clean-up stage reads the repair round's
+# router report.
+if {$routed == 0} {
+  file copy -force $reports/5_4_eco_drc.rpt $reports/5_4_antenna_drc.rpt
+}
 set after [check_antennas -report_file $reports/5_4_antenna_after.rpt]
-puts "antenna eco: $after nets over the rule after the diodes"
+puts "antenna eco: $after nets over the rule after $index diodes"
 
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 check_placement -verbose
