@@ -198,9 +198,89 @@ proc route_changed {nets drc} {
 # The repair round sizes and buffers on the routes before its own, and its
 # route of the whole block moves every wire: in run P it met +0.036 ns on
 # the old routes and sign-off read -0.143 ns, with 58 pins over the slew
-# limit. After the first round here the routes stay, so slew, load, setup
-# and hold are repaired once more on their extraction, and only the nets on
-# changed cells are routed again, with the next round's diodes.
+# limit. After the first round here the routes stay, so slew, load and setup
+# are repaired once more on their extraction, and only the nets on changed
+# cells are routed again, with the next round's diodes.
+#
+# The repair only resizes cells. The router's later rounds route the nets
+# that it knew at its first round: in run Q, whose repair here also buffered,
+# the 16 nets of its new buffers and hold buffers were left without wires, and
+# the views' SPEF check found them. A new net is therefore an error here, and
+# hold is left to the repair round.
+
+# The next drive strength of a cell's family, or "" at the largest
+proc stronger_cell {master} {
+  if {![regexp {^(.*)_([0-9]+)$} $master -> base size]} {
+    return ""
+  }
+  set best ""
+  set best_size 0
+  foreach cell [get_lib_cells -quiet */${base}_*] {
+    if {[regexp {_([0-9]+)$} [$cell name] -> n] && [$cell name] eq "${base}_$n"
+        && $n > $size && ($best eq "" || $n < $best_size)} {
+      set best [$cell name]
+      set best_size $n
+    }
+  }
+  return $best
+}
+
+# Pins over the slew or load limit, by the timer's report
+proc limit_violators {} {
+  set pins {}
+  set text [sta::redirect_string_begin; report_check_types -max_slew -max_capacitance -violators; sta::redirect_string_end]
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Each net with a pin over the limit, less a margin of 30%, gets its driver
+# one drive strength larger, for up to four passes.
+proc upsize_drivers {} {
+  global block
+  set_max_transition 0.7 [current_design]
+  set resized 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set drivers [dict create]
+    foreach name [limit_violators] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set inst [get_cells -of_objects $driver]
+        dict set drivers [get_full_name $inst] 1
+      }
+    }
+    set count 0
+    foreach inst_name [dict keys $drivers] {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || [$inst isFixed]} {
+        continue
+      }
+      set cell [stronger_cell [[$inst getMaster] getName]]
+      if {$cell ne ""} {
+        replace_cell $inst_name $cell
+        incr count
+      }
+    }
+    puts "antenna eco: slew and load pass $pass, [dict size $drivers] drivers, $count resized"
+    incr resized $count
+    if {$count == 0} {
+      break
+    }
+  }
+  set_max_transition 1.0 [current_design]
+  return $resized
+}
+
 proc repair_on_routes {} {
   global block out
   set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
@@ -221,12 +301,18 @@ proc repair_on_routes {} {
   foreach inst [$block getInsts] {
     set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
   }
+  set net_count [llength [$block getNets]]
   set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
-  repair_design -slew_margin 30 -cap_margin 30
-  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10
-  unset_dont_use {*dlygate* *clkdlybuf*}
-  repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
-  set_dont_use {*dlygate* *clkdlybuf*}
+  upsize_drivers
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10 -sequence sizeup,swap \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  puts "antenna eco: after the repair on the routes"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_violation_counts
+  if {[llength [$block getNets]] != $net_count} {
+    error "antenna eco: the repair on the routes made [expr {[llength [$block getNets]] - $net_count}] new nets"
+  }
 
   set locked {}
   foreach inst [$block getInsts] {
@@ -335,6 +421,28 @@ if {$routed == 0} {
 }
 set after [check_antennas -report_file $reports/5_4_antenna_after.rpt]
 puts "antenna eco: $after nets over the rule after $index diodes"
+
+# A net of two pins or more without wires is an open that the router's report
+# does not show: run Q's first antenna stage left 12, which the views' SPEF
+# check found. The stage stops on one.
+proc unrouted_nets {} {
+  global block
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}
+        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+set open_nets [unrouted_nets]
+if {[llength $open_nets]} {
+  error "antenna eco: [llength $open_nets] nets without wires, the first [lindex $open_nets 0]"
+}
 
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 check_placement -verbose
