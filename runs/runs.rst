@@ -190,3 +190,13 @@ area without the macros.
      - 0 (router and drc deck)
      - 454,387 (synthesis)
      - routing.rst
+   * - Q, antenna stage in rounds of one session, resizing on the routes (not released)
+     - 48b5b6e / bb41934
+     - antenna stage, clean, 20 antenna nets; GDS; views; sign-off run
+     - -0.389 (sign-off)
+     - -2.197
+     - met (sign-off)
+     - 0
+     - 0 (router)
+     - 454,387 (synthesis)
+     - routing.rst

@@ -24,6 +24,14 @@ repair round and antenna stage ran at 6 threads in copies of the build folder, a
 so it was not built by one make from an empty folder. The rows of the following table that name run P come
 from that run; the others are run N's (release 1.0, commit d05d8e4) and were not measured again.
 
+Run Q (runs/routing.rst) is the latest routed block and not a release. It was started by one `make signoff` in
+an empty build folder on commit 0b7745a, which stopped at the views because its antenna stage left 12 nets of
+new repair buffers without wires; a second `make signoff` in the same folder redid the antenna stage with the
+flow of commit bb41934 and everything after it. It has 20 antenna nets against run P's 72 and fewer slew pins,
+but setup -0.389 ns at ss against run P's -0.143 ns, so release 1.1 stands. Its sign-off run gives SIGNOFF OPEN with 25
+checks passed: setup -0.389 ns on 8 endpoints, 20 antenna nets, 5 slew pins and 1 capacitance pin at ss, 116
+clock pins over 150 ps at tt; hold passes (runs/routing.rst, runs/signoff_run_q.csv).
+
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Clock at ss_100C_1v60 with 5% OCV | 13.333 ns, setup met | WNS -0.143 ns on 6 of 12,933 endpoints (TNS -0.505 ns), into the receive sample index (pending) | signoff run, run P |
@@ -87,8 +95,12 @@ Known open points, each found by a test, a probe or reading:
   at tt (283.17 ps).
 - The repair round of release 1.0 ran at 6 threads in a copy of the build folder, and every other stage at 8,
   so a rebuild at 8 threads throughout gives a slightly different database.
-- The flow's own final timing report times the scan stitches with the functional clocks, and shows hold
-  misses there (27 at ss, worst -0.385 ns) that sign-off's shift mode does not have.
+- Up to release 1.1 the flow's own stage reports after routing timed pin loads only (setup +2.680 ns on run P's
+  final database, where sign-off read -0.143 ns); since commit 639044d they read the extracted wires back.
+- In one OpenROAD session the detailed router's later rounds route only the nets that its first round knew:
+  a repair there that inserts buffers leaves their nets open, and the router's report does not show it (run
+  Q). The antenna stage therefore only resizes and places diodes, stops on a net without wires, and does not
+  repair hold.
 - The run number in each FIFO entry has three bits, so a stale sample can still pass as current if clk_adc
   stays stopped while the core starts eight new runs (specification, section 4.2).
 - At a converter clock of 2:1, samples arrive two core cycles apart, so one missing sample leaves a gap of 4,
@@ -133,7 +145,7 @@ The main targets are listed in the following table.
 | Target | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, pins, macro ring, taps, grid, scan flops, scan input buffers, global placement (west units fenced, the core clock's root cells fixed under their pins, channels held to 30% density), chain stitching and detailed placement |
-| `make route` | clock trees with the core's and hclk's sink groups balanced and repair at ss, tt and ff; repair in the shift mode at ss and ff; global routing with repair and antenna diodes on the routes; detailed routing, fillers, and a repair round on extracted parasitics (diodes on the detailed routes, slew, load, setup and hold, then diodes and layer jumps on new global routes) with the block routed again; a clean-up route where violations remain; the final database, netlists and GDS |
+| `make route` | clock trees with the core's and hclk's sink groups balanced and repair at ss, tt and ff; repair in the shift mode at ss and ff; global routing with repair and antenna diodes on the routes; detailed routing, fillers, and a repair round on extracted parasitics (diodes on the detailed routes, slew, load, setup and hold, then layer jumps on new global routes) with the block routed again; the antenna stage (diodes in free row slots for the pins over the antenna rule, and a second repair of slew, load, setup and hold on the extracted routes, in up to four rounds of one session, where only the changed nets are routed again after the first); a clean-up route where violations remain; the final database, netlists and GDS |
 | `make views` | the hand-off views from the final database (GDS, LEF abstract, Liberty models at three corners, netlists, SPEF at three corners, stand-alone SDC for both modes, pin order), each read back by another tool; `views-bad` refuses a truncated Liberty |
 | `make signoff` | `make route` and `make views`, then the whole `signoff run` with `--record` (runs/signoff.csv) and the project's own checks (`make own-checks`), whose verdicts stand whatever the command's |
 | `make early` | `signoff run --early` on the placed database |
