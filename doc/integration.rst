@@ -102,8 +102,8 @@ The south edge carries the converter, chirp control and AHB-Lite pins in that fr
 packed under the west logic column. The core clock, reset, stop handshake and scan control pins (``clk_core``,
 ``rst_n``, ``pm_stop_req``, ``pm_stop_ack``, ``scan_clk``, ``scan_mode`` and ``scan_en``, west to east) stand
 on the north edge at a 10 um pitch over the channel between the west and middle macro columns (x from 1,368.04
-to 1,474.76 um). The core clock's mux, its root gate and every flop on the ungated core clock sit in a 210 x
-100 um box under those pins, against the north core edge, so that the core tree starts at the port
+to 1,474.76 um). The core clock's mux, its root gate and the clock controller's flops on the ungated core clock sit in a
+210 x 100 um box under those pins, against the north core edge, so that the core tree starts at the port
 (specification, section 4.3). The scan inputs stand on the west edge around one third of the core height and
 the scan outputs around two thirds, at a 20 um pitch. No signal pin lies on the east edge.
 

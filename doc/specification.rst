@@ -349,8 +349,9 @@ leaves                               0.60        two levels of ``clkbuf``, clust
 total                                3.45        against 3.5
 ===================================  ==========  ==============================================
 
-The mux, the root gate and the flops on the ungated clock sit in one box under the pin, so the first two
-stages have no wire to speak of. The pin stands on the north edge at the channel between the west and middle
+The mux, the root gate and the clock controller's flops on the ungated clock sit in one box under the pin, so
+the first two stages have no wire to speak of. The other flops on the ungated clock (the capture unit's run-state
+registers, the cycle counter and the top's status flops) are placed beside the logic that they feed. The pin stands on the north edge at the channel between the west and middle
 macro columns, within about 2.9 mm of every core sink; on the west edge the farthest sink would be 3.3 mm
 away. Each clock gate's sinks lie in one region of the floorplan, so that no leaf spans
 two regions. After the tree is built, the groups of sinks behind each gate are balanced against each other
@@ -480,8 +481,8 @@ During global placement the channels between macros and the west channel are hel
 that the placer keeps them for the logic that belongs there and lets the engine spill out of the centre
 slot.
 
-The core clock's mux, its root gate and every flop on the ungated core clock are placed in a 210 by 100 um box
-under the ``clk_core`` pin in the north channel, so that the tree starts at the port (section 4.3).
+The core clock's mux, its root gate and the clock controller's flops on the ungated core clock are placed in a
+210 by 100 um box under the ``clk_core`` pin in the north channel, so that the tree starts at the port (section 4.3).
 
 The power grid has met1 followpin rails, met4 vertical straps between the macros and met5 horizontal straps
 across the die. The met5 straps join each macro's ``vccd1`` and ``vssd1`` pins to VPWR and VGND. Supplies enter

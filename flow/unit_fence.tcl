@@ -26,10 +26,15 @@ set ring_units {u_fft_engine u_frame_buffer}
 # WEST_CHANNEL), so that the column's write ports keep a channel of ring cells.
 set west_channel 70.0
 
-# The core clock's mux, its root gate and every flop on the ungated clock sit
-# in a box under the clk_core pin in the north channel, so that the tree
-# starts at the port. An exclusive region for them made global placement
-# diverge (GPL-0304), so they are packed and fixed instead.
+# The core clock's mux, its root gate and the clock controller's flops on the
+# ungated clock sit in a box under the clk_core pin in the north channel, so
+# that the tree starts at the port. An exclusive region for them made global
+# placement diverge (GPL-0304), so they are packed and fixed instead. Flops of
+# other units on the ungated clock are left to the placer: packed in the box
+# too (runs P and Q), the capture unit's run-state registers stood 2.5 mm from
+# the sample counter that they feed, which gave sign-off's worst setup path
+# (run Q: -0.389 ns into sample_index, through three wire buffers), and the
+# cycle counter and the top's status flops 0.6 to 2 mm from their loads.
 set clock_root_width  210.0
 set clock_root_height 100.0
 set clock_root_mux    u_clock_ctrl.u_mux_core.u_cell
@@ -52,7 +57,8 @@ proc fence_unit_of {name} {
   return west
 }
 
-# The cells of the clock root: the core clock mux and every load of its output
+# The cells of the clock root: the core clock mux and the loads of its output
+# in its own unit (u_clock_ctrl.)
 proc clock_root_cells {} {
   global clock_root_mux
   set block [ord::get_db_block]
@@ -60,14 +66,16 @@ proc clock_root_cells {} {
   if {$mux eq "NULL"} {
     error "clock root: no cell $clock_root_mux"
   }
+  set unit [string range $clock_root_mux 0 [string first . $clock_root_mux]]
   set cells [list $mux]
   foreach iterm [$mux getITerms] {
     if {![$iterm isOutputSignal]} {
       continue
     }
     foreach load [[$iterm getNet] getITerms] {
-      if {[$load getInst] ne $mux} {
-        lappend cells [$load getInst]
+      set inst [$load getInst]
+      if {$inst ne $mux && [string first $unit [$inst getName]] == 0} {
+        lappend cells $inst
       }
     }
   }
