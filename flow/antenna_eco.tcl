@@ -17,8 +17,12 @@
 # pins that the previous one left over the rule (on run P's repair round, 6
 # threads: 116 nets, then 85 after the first round's full route of 1,929 s,
 # 33 after the second round's route of 317 s and 29 after the third's of 355
-# s). The second round also repairs slew, load, setup and hold on the
-# extracted routes.
+# s). Before the first round, SRAM inputs fed from afar get a buffer beside
+# the pin; the second round also repairs slew, load and setup on the
+# extracted routes, and a fifth round repairs setup once more where the
+# routes of the second to fourth rounds broke it (run Q: +0.021 ns estimated
+# after the second round's repair, -0.389 ns in sign-off); a sixth takes the
+# last diodes.
 
 source $::env(FLOW_SCRIPTS)/common.tcl
 
@@ -281,7 +285,20 @@ proc upsize_drivers {} {
   return $resized
 }
 
-proc repair_on_routes {} {
+# The net on each pin of a cell, in the master's pin order
+proc pin_nets {inst} {
+  set names {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend names [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $names
+}
+
+# mode "full": slew and load, then setup with a margin of 0.1 ns; mode
+# "setup": only where setup fails, with a margin of 0.05 ns, and nothing when
+# it passes.
+proc repair_on_routes {mode} {
   global block out
   set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
   define_process_corner -ext_model_index 0 X
@@ -296,15 +313,27 @@ proc repair_on_routes {} {
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_violation_counts
+  if {$mode eq "setup" && [sta::worst_slack -max] >= 0.0} {
+    puts "antenna eco: setup passes on the routes, no repair"
+    return [dict create]
+  }
 
+  # A cell counts as changed when its master, its place or the net on any of
+  # its pins changed: repair_timing's pin swap changes only the last, and its
+  # wires would then join the wrong pins.
   array set before {}
   foreach inst [$block getInsts] {
-    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [pin_nets $inst]]
   }
   set net_count [llength [$block getNets]]
   set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
-  upsize_drivers
-  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10 -sequence sizeup,swap \
+  if {$mode eq "full"} {
+    upsize_drivers
+    set margin 0.1
+  } else {
+    set margin 0.05
+  }
+  repair_timing -setup -setup_margin $margin -repair_tns 100 -max_passes 10 -sequence sizeup,swap \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
   puts "antenna eco: after the repair on the routes"
   report_worst_slack -max -digits 3
@@ -334,7 +363,7 @@ proc repair_on_routes {} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
-        && [lindex $before($name) 1] eq [$inst getLocation]} {
+        && [lindex $before($name) 1] eq [$inst getLocation] && [lindex $before($name) 2] eq [pin_nets $inst]} {
       continue
     }
     incr changed
@@ -350,6 +379,136 @@ proc repair_on_routes {} {
 }
 
 # ----------------------------------------------------------------------------
+# Buffers at the SRAM inputs
+# ----------------------------------------------------------------------------
+
+# The SRAM input pins stand on the macro's edges, with an antenna gate area
+# of 0.06 um2 in the run-time view. A diode adds only about
+# 174 to a pin's allowed ratio, so run Q's stage left 11 of them over the rule
+# after four rounds (up to 20,256 against 3,440 to 9,572 with their diodes),
+# all on long runs from drivers 240 to 820 um away. Each SRAM input whose
+# driver stands more than sram_buffer_reach from it therefore gets a buffer
+# beside the pin before the session's first route, which routes every net,
+# new ones included: the pin's own wire is then a short stub, and the long run
+# ends at the buffer's input, whose gate area (0.2475 um2) is four times the
+# pin's and which a diode can serve. On run Q's repair-round database this
+# took the stage from 20 nets over the rule to 14 (runs/routing.rst). On run Q's routes every SRAM input had 2.7 ns of
+# setup slack or more at ss, so a buffer's delay does not bind.
+set sram_buffer_cell  sky130_fd_sc_hd__buf_4
+set sram_buffer_reach 200.0
+set sram_buffer_gap   6.0
+
+proc buffer_sram_inputs {} {
+  global block micron sram_buffer_cell sram_buffer_reach sram_buffer_gap
+  # The router learns of the new nets only from edits made in an incremental
+  # global route.
+  global_route -start_incremental
+  set nets [dict create]
+  set buffers {}
+  set index 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set ibox [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set drivers {}
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          lappend drivers $other
+        }
+      }
+      if {[llength $drivers] != 1} {
+        error "antenna eco: [$inst getName]/[[$iterm getMTerm] getName] has [llength $drivers] cell drivers"
+      }
+      set dbox [[[lindex $drivers 0] getInst] getBBox]
+      set pbox [$iterm getBBox]
+      set px [expr {([$pbox xMin] + [$pbox xMax]) / 2}]
+      set py [expr {([$pbox yMin] + [$pbox yMax]) / 2}]
+      set distance [expr {abs($px - ([$dbox xMin] + [$dbox xMax]) / 2) + abs($py - ([$dbox yMin] + [$dbox yMax]) / 2)}]
+      if {$distance < $sram_buffer_reach * $micron} {
+        continue
+      }
+      # Outside the nearest edge of the macro
+      set gap [expr {int($sram_buffer_gap * $micron)}]
+      set edges [list \
+        [list [expr {[$pbox xMin] - [$ibox xMin]}] [expr {[$ibox xMin] - $gap}] $py] \
+        [list [expr {[$ibox xMax] - [$pbox xMax]}] [expr {[$ibox xMax] + $gap}] $py] \
+        [list [expr {[$pbox yMin] - [$ibox yMin]}] $px [expr {[$ibox yMin] - $gap}]] \
+        [list [expr {[$ibox yMax] - [$pbox yMax]}] $px [expr {[$ibox yMax] + $gap}]]]
+      lassign [lindex [lsort -integer -index 0 $edges] 0] -> x y
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] != 1} {
+        error "antenna eco: the timer has no pin [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+      dict set nets [$net getName] $net
+      insert_buffer -buffer_cell $sram_buffer_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+        -buffer_name sram_input_buffer_$index -net_name sram_input_net_$index
+      # insert_buffer appends a number to the names that it is given, so the
+      # buffer is found as the new driver of the pin's net.
+      set new_net [$iterm getNet]
+      set buffer NULL
+      foreach other [$new_net getITerms] {
+        if {[$other isOutputSignal]} {
+          set buffer [$other getInst]
+        }
+      }
+      if {$new_net eq $net || $buffer eq "NULL" || [[$buffer getMaster] getName] ne $sram_buffer_cell} {
+        error "antenna eco: insert_buffer left [$inst getName]/[[$iterm getMTerm] getName] unbuffered"
+      }
+      lappend buffers $buffer
+      set is_new($buffer) 1
+      dict set nets [$new_net getName] $new_net
+      incr index
+    }
+  }
+
+  # Only the new buffers move in legalization.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![info exists is_new($inst)]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set far 0
+  foreach buffer $buffers {
+    set net [[$buffer findITerm X] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        set pbox [$iterm getBBox]
+        set bbox [$buffer getBBox]
+        if {abs([$pbox xMin] - [$bbox xMin]) + abs([$pbox yMin] - [$bbox yMin]) > 40 * $micron} {
+          incr far
+        }
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_iterations 5 -allow_congestion
+  puts "antenna eco: [llength $buffers] SRAM inputs buffered ($far more than 40 um from their pin), [dict size $nets] nets to route"
+  return $nets
+}
+
+# ----------------------------------------------------------------------------
 # Rounds
 # ----------------------------------------------------------------------------
 
@@ -357,17 +516,28 @@ remove_fillers
 array set used {}
 set index 0
 set routed 0
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
   set repaired [dict create]
+  if {$round == 1} {
+    set repaired [buffer_sram_inputs]
+  }
   if {$round == 2} {
-    set repaired [repair_on_routes]
+    set repaired [repair_on_routes full]
+  }
+  if {$round == 5} {
+    set repaired [repair_on_routes setup]
   }
   set nets $repaired
   set count [check_antennas -report_file $reports/5_4_antenna_round$round.rpt]
   set targets [violating_pins $reports/5_4_antenna_round$round.rpt]
   puts "antenna eco: round $round, $count nets, [llength $targets] pins over the rule"
   if {![llength $targets] && ![dict size $nets]} {
-    break
+    if {$round >= 5} {
+      break
+    }
+    # On to the setup round
+    set round 4
+    continue
   }
   set rows [free_slots]
   array unset used
@@ -397,6 +567,9 @@ for {set round 1} {$round <= 4} {incr round} {
     lassign $slot x y name orient
     set used($name) 1
     set diode [odb::dbInst_create $block $diode_master antenna_eco_$index]
+    if {$diode eq "NULL"} {
+      error "antenna eco: no new diode antenna_eco_$index (the name is taken)"
+    }
     $diode setOrient $orient
     $diode setLocation $x $y
     $diode setPlacementStatus FIRM
