@@ -151,7 +151,7 @@ $(OUT)/5_3_fill.odb: $(call sha,$(OUT)/5_2_route.odb flow/fill.tcl flow/common.t
 
 # A detailed route again where the repair round left violations
 $(OUT)/5_5_cleanup.odb: $(call sha,$(OUT)/5_4_antenna.odb flow/route_cleanup.tcl flow/common.tcl)
-	$(call stage,5_5_cleanup,$(OPENROAD) flow/route_cleanup.tcl)
+	$(call stage,5_5_cleanup,env STAGE_LOG=$(OUT)/logs/5_5_cleanup.log $(OPENROAD) flow/route_cleanup.tcl)
 
 $(OUT)/6_final.odb: $(call sha,$(OUT)/5_5_cleanup.odb flow/final.tcl flow/common.tcl)
 	$(call stage,6_final,$(OPENROAD) flow/final.tcl)
