@@ -258,3 +258,52 @@ their cover are listed in the following table.
 The review also raised points that were not adopted. A met5 trunk with a double-width rule was left to the
 tree builder. Moving the estimator onto one registered bus from the engine's read registers would change
 the RTL that the frozen design keeps.
+
+4 Findings from the layout runs
+===============================
+
+The following findings came from reading the routed runs' reports and databases, not from a review. Each row
+names the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - L1
+     - Every flop on the ungated core clock was packed into the clock root box, so the capture unit's
+       run-state registers stood 2.5 mm from the sample counter that they feed: run Q's worst setup path
+       (-0.389 ns at ss) ran from the north edge to the south-west corner and back through three wire
+       buffers.
+     - high
+     - The box holds the core clock's mux, the root gate and the clock controller's flops only; the other
+       flops on the ungated clock are placed with their logic (specification, section 4.3).
+     - run R: global route -0.354 ns at ss against -0.722 ns in run Q, the run-state path no longer among
+       the worst; signoff slack -0.019 ns on one decimator endpoint (run Q: -0.389 ns)
+   * - L2
+     - SRAM input pins have an antenna gate area of 0.06 um2, and a diode adds only about 174 to their
+       allowed ratio, so long runs from far drivers stayed over the rule (run Q: 11 of 20 nets).
+     - medium
+     - The antenna stage puts a buffer beside every SRAM input whose driver is more than 200 um away
+       before its first route.
+     - trial on run Q's repair round: 14 nets against 20, one SRAM pin; run R: 5 after the antenna stage,
+       44 after the clean-up route (runs/routing.rst)
+   * - L3
+     - repair_timing's pin swap changes the nets on a cell's pins and keeps its master and place; the
+       antenna stage counted only those two, so a swapped cell's old wires stayed on the wrong pins (run
+       Q: 6 cells).
+     - high
+     - A cell whose pins' nets changed counts as changed, and its nets are routed again.
+     - not covered by a test: run R's antenna stage swapped no pin after the fix (its fifth round did not
+       repair), and its clean-up stage routed every net again
+   * - L4
+     - The event gate stands in the clock root box and drives its tree's first buffer over about 1.3 mm
+       of wire, and two of its sinks (``event_id``) lie 1,070 um from the leaf buffers of the other 16.
+     - medium
+     - Not fixed: the tree's structure is open (signoff/pending, clocks and electrical).
+     - signoff electrical and clocks, run Q: 1.213 ns of slew at the first buffer's input at ss, 294.23 ps
+       at ``event_id[1]``'s clock pin at tt

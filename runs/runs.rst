@@ -200,3 +200,13 @@ area without the macros.
      - 0 (router)
      - 454,387 (synthesis)
      - routing.rst
+   * - R, root box for the clock controller only, SRAM input buffers, clean-up retry (release 1.2)
+     - 48b5b6e / e3916bb
+     - antenna stage with 1,323 router violations; clean-up route clean; GDS; views; sign-off run
+     - -0.019 (sign-off)
+     - -0.019
+     - met (sign-off)
+     - 0
+     - 0 (router after the clean-up route)
+     - 454,387 (synthesis)
+     - routing.rst

@@ -11,59 +11,58 @@ notes with the pin order are in doc/integration.rst.
 
 ![Routed block](runs/grafton_csync_routed.png)
 
-The block after run P (runs/routing.rst): the SRAM ring around the transform engine, the receive, estimator,
+The block after run R (runs/routing.rst): the SRAM ring around the transform engine, the receive, estimator,
 tracker and register-file column on the west side, the converter, chirp and AHB pins packed under that column
 on the south edge, and the core clock's root under its pins on the north edge.
 
 ## Status
 
-The design is **not signed off**. Release 1.1 is the routed block of run P (runs/routing.rst), with the RTL of
-commit 48b5b6e and the flow of commit 35941bd. Its recorded sign-off run (runs/signoff.csv) gives SIGNOFF
-OPEN, with 25 checks passed and antenna, slack, clocks and electrical open, each in signoff/pending. Its
-repair round and antenna stage ran at 6 threads in copies of the build folder, and the rest by `make signoff`,
-so it was not built by one make from an empty folder. The rows of the following table that name run P come
-from that run; the others are run N's (release 1.0, commit d05d8e4) and were not measured again.
+The design is **not signed off**. Release 1.2 is the routed block of run R (runs/routing.rst), with the RTL of
+commit 48b5b6e and the flow of commit e3916bb. Its recorded sign-off run (runs/signoff.csv) gives SIGNOFF
+OPEN, with 24 checks passed and antenna, slack, clocks and electrical open, each in signoff/pending: setup
+-0.019 ns at ss on 1 endpoint, 44 antenna nets, 19 slew and 6 capacitance pins at ss, 123 clock pins over
+150 ps at tt; hold passes. The lock check was not applicable in that run, since the build ran in a second
+checkout of the repository with no lock beside it; `signoff run --only lock` passes on the same commit.
 
-Run Q (runs/routing.rst) is the latest routed block and not a release. It was started by one `make signoff` in
-an empty build folder on commit 0b7745a, which stopped at the views because its antenna stage left 12 nets of
-new repair buffers without wires; a second `make signoff` in the same folder redid the antenna stage with the
-flow of commit bb41934 and everything after it. It has 20 antenna nets against run P's 72 and fewer slew pins,
-but setup -0.389 ns at ss against run P's -0.143 ns, so release 1.1 stands. Its sign-off run gives SIGNOFF OPEN with 25
-checks passed: setup -0.389 ns on 8 endpoints, 20 antenna nets, 5 slew pins and 1 capacitance pin at ss, 116
-clock pins over 150 ps at tt; hold passes (runs/routing.rst, runs/signoff_run_q.csv).
+Run R was started by `make signoff NUM_THREADS=8` in an empty build folder. Its checkout was moved from commit
+ab0d0a6 to 6569fdd before the antenna stage began (only the antenna stage's script differs), and that make
+stopped in the clean-up stage on DRT-1231. A second `make signoff` in the same folder on commit e3916bb, which
+gave that stage a retry, redid the clean-up stage and everything after it. So release 1.2 is not one make from
+an empty folder either. Release 1.1 (run P) keeps its record in runs/routing.rst, and its runs/signoff.csv in commit
+39230bf; run Q's is runs/signoff_run_q.csv. Rows of the following table that name run R come from run R. The others come from
+earlier runs and were not measured again.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock at ss_100C_1v60 with 5% OCV | 13.333 ns, setup met | WNS -0.143 ns on 6 of 12,933 endpoints (TNS -0.505 ns), into the receive sample index (pending) | signoff run, run P |
-| Hold at ss, tt and ff | met in both modes | met; worst +0.258 ns at ss, +0.086 ns at tt and +0.013 ns at ff in func, +0.323, +0.086 and +0.013 ns in shift | signoff run, run N |
-| Clock skew per domain | 0.6 ns at ss and ff | clk_core 0.816 ns at ss (pending); every other domain and corner passes | scripts/clock_skew.py, run P |
-| Insertion delay per domain | 3.5 ns at ss and ff | clk_core 4.686 ns at ss (pending), hclk 3.517 ns at ss (pending); clk_adc and clk_ref pass, every domain passes at ff | scripts/clock_skew.py, run P |
-| Clock pin slew | 150 ps at tt | 294.48 ps on 119 of 6,221 clock pins (pending) | signoff run, run P |
-| Recovery and removal, every reset | met at ss and ff | met; worst recovery +1.163 ns (core, ss), worst removal +0.170 ns (clk_adc, ff) | scripts/reset_timing.py, run N |
-| Core reset release | within one 13.333 ns cycle at ss and ff | met, with 1.163 ns of recovery slack at ss and 8.189 ns at ff | scripts/reset_timing.py, run N |
-| Starting utilization | 45% | 45.0% at floorplan (every instance over the core), 46.1% after placement | check_floorplan, run N |
+| Clock at ss_100C_1v60 with 5% OCV | 13.333 ns, setup met | WNS -0.019 ns on 1 of 12,933 endpoints, decimator operand into product (pending) | signoff run, run R |
+| Hold at ss, tt and ff | met in both modes | met; worst +0.264 ns at ss, +0.071 ns at tt and +0.014 ns at ff in func, +0.272, +0.071 and +0.014 ns in shift | signoff run, run R |
+| Clock skew per domain | 0.6 ns at ss and ff | clk_core 0.852 ns at ss in run R, 0.816 ns in run P (pending); every other domain and corner passes | scripts/clock_skew.py, runs R and P |
+| Insertion delay per domain | 3.5 ns at ss and ff | clk_core 5.362 ns and hclk 3.607 ns at ss in run R; best clk_core 4.686 ns and hclk 3.517 ns in run P (pending); clk_adc and clk_ref pass, every domain passes at ff | scripts/clock_skew.py, runs R and P |
+| Clock pin slew | 150 ps at tt | 426.46 ps on 123 of 6,221 clock pins (pending) | signoff run, run R |
+| Recovery and removal, every reset | met at ss and ff | met; worst recovery +2.474 ns (core, ss), worst removal +0.122 ns (clk_ref, ff) | scripts/reset_timing.py, run R |
+| Core reset release | within one 13.333 ns cycle at ss and ff | met, with 2.474 ns of recovery slack at ss and 8.779 ns at ff | scripts/reset_timing.py, run R |
+| Starting utilization | 45% | 45.1% at floorplan (every instance over the core), 46.2% after placement | check_floorplan, run R |
 | Outline | about 1.5:1, long side south; 4.4 to 4.6 mm2 | die 2,617.40 x 1,754.40 um (4.59 mm2), core 2,597.16 x 1,732.64 um | run N |
-| Routing | no overflow, no violation, met1 to met5 | no overflow, 0 router violations, drc deck 0, lvs pass, met1 to met5 | signoff run, run N |
-| Antenna | no net over the rule | 72 nets (pending) | signoff run, run P |
+| Routing | no overflow, no violation, met1 to met5 | no overflow, 0 router violations, drc deck 0, lvs pass, met1 to met5 | signoff run, run R |
+| Antenna | no net over the rule | 44 nets (pending) | signoff run, run R |
 | Static IR drop | 3% per rail | 0.36% on VPWR (6.48 mV) and 0.34% on VGND, fed at all 254 strap ends (estimate: the SRAMs' power is assumed) | signoff run of the power and IR checks, run N |
-| Electrical (slew, capacitance, fanout) | within the library limits in both modes | 58 pins over the slew limit at ss (worst 2.103 ns, SRAM din0), capacitance over on 5 pins at ss (pending) | signoff run, run P |
+| Electrical (slew, capacitance, fanout) | within the library limits in both modes | 19 pins over the slew limit at ss (worst 1.898 ns, the event clock's first buffer), capacitance over on 6 pins at ss (pending) | signoff run, run R |
 | Clock stop and restart | no unknown output | none at 41,302 edges across 24 stops (four-state) | scripts/stop_xcheck.sh on the synthesized netlist |
 | Stop and restart run | 10 clk_adc and hclk stops, 2 clk_core stops in under 50,000 cycles; no lost or repeated sample; data within 10 clk_adc cycles | 30 of 30 figures pass: 16 clk_adc, 13 hclk and 2 clk_core stops in 48,927 cycles, none lost or repeated, data within 8 cycles | scripts/check_stop_restart.py on the testbench's stop_restart run |
 | Update latency | at most 6,000 core cycles | 4,786 | testbench workload |
 | Missed chirps in the workload | 0 | 0 | testbench workload |
 | Estimates resume after a core restart | within 2 intervals | 11,260 core cycles (1.50 intervals) from the first chirp start after the restart, 13,861 (1.85) from the restart | testbench stop_restart |
 | No unknown output after reset | none | none in 45,595 clock edges with the core idle | scripts/reset_xcheck.sh on the synthesized netlist |
-| Scan shift | every chain | 16 chains, 6,168 flops, each scan_out equal to its scan_in delayed by the chain length | flow/scan_shift.py on the final netlist, run N |
-| Cells | about 36,000 (limit 72,000) | 59,190 synthesized, 70,315 placed in the final netlist | signoff run, run N |
-| Coverage | 90% of lines and branches | 98.745% of lines, 97.812% of branches | signoff run, run N |
-| Mutants | 85% of all, 70% of control | 27 of 30, 20 of 20 | signoff run, run P |
-| Hand-off views | every view read back | GDS, LEF, three Liberty models, two netlists, three SPEF and six SDC read back | make views, run N |
+| Scan shift | every chain | 16 chains, 6,221 flops, each scan_out equal to its scan_in delayed by the chain length | flow/scan_shift.py on the final netlist, run R |
+| Cells | about 36,000 (limit 72,000) | 59,059 synthesized, 68,328 placed in the final netlist | signoff run, run R |
+| Coverage | 90% of lines and branches | 98.892% of lines, 98.281% of branches | signoff run, run R |
+| Mutants | 85% of all, 70% of control | 27 of 30, 20 of 20 | signoff run, run R |
+| Hand-off views | every view read back | GDS, LEF, three Liberty models, two netlists, three SPEF and six SDC read back | make views, run R |
 
-Commits after the release carry two changes that release 1.0 does not contain: the tracker keeps each
-frame's offset, first sample index and latency until its result is posted (design review, row C7), and the
-core clock's unit gates hang on a planned trunk of ``clkbuf_16`` (specification, section 4.3). Run O built
-them from an empty build folder up to the repair round (runs/routing.rst), and they are the base of the next
-release.
+Releases 1.1 and 1.2 carry two changes that release 1.0 does not contain: the tracker keeps each frame's
+offset, first sample index and latency until its result is posted (design review, row C7), and the core
+clock's unit gates hang on a planned trunk of ``clkbuf_16`` (specification, section 4.3). Release 1.2 also
+packs only the clock controller's flops into the clock root box (design review, row L1).
 
 ### Release 1.0
 
@@ -97,6 +96,17 @@ Known open points, each found by a test, a probe or reading:
   so a rebuild at 8 threads throughout gives a slightly different database.
 - Up to release 1.1 the flow's own stage reports after routing timed pin loads only (setup +2.680 ns on run P's
   final database, where sign-off read -0.143 ns); since commit 639044d they read the extracted wires back.
+- In run R the antenna stage's first route stalled at 1,323 violations from its sixth iteration to its 24th,
+  where the same stage on run Q's database reached 0; the cause was not found. The clean-up route then
+  cleared them, but as the first route of a new session it routed the whole block again: antenna nets went
+  from 5 to 44 and setup from +0.104 ns to -0.019 ns. The antenna stage does not stop on router violations.
+- The event gate stands in the clock root box, and its tree's first buffer, 1.3 mm away, sees 1.898 ns of
+  slew at ss; its output carries 420.4 fF against 334.2 fF (run R). Two of its 18 sinks (``event_id``) lie
+  1,070 um from the leaf buffers of the rest.
+- In run R a capture register of ``g_ram[0]`` stands 410 um from its leaf buffer, which gives the worst clock
+  pin slew (426.46 ps at tt).
+- A pin swap on a routed database is routed again only since commit 6569fdd: run Q's antenna stage swapped
+  pins on 6 cells and kept their old wires (its LVS passed). No test covers the fix; run R swapped no pin.
 - In one OpenROAD session the detailed router's later rounds route only the nets that its first round knew:
   a repair there that inserts buffers leaves their nets open, and the router's report does not show it (run
   Q). The antenna stage therefore only resizes and places diodes, stops on a net without wires, and does not
@@ -114,7 +124,7 @@ Known open points, each found by a test, a probe or reading:
   (scripts/reset_xcheck.sh and scripts/stop_xcheck.sh) cover reset with the core idle and a clock stop and
   restart, on the synthesized netlist, not the whole workload.
 - Global placement of the 4.6 mm2 outline takes about 22 minutes at 8 threads. CI runs `make test` beside it
-  on the other cores, and took 2,645 s before it did so.
+  on the other cores; the last CI on record took 1,960 s, against an aim of 20 minutes.
 - The scan inputs' port buffers are inserted at their pins but move in global placement, and four of them
   miss the slew limit at ss.
 - Synthesis grew by 7,450 cells when the estimator's root step was pipelined: ABC's delay mapping turned full
