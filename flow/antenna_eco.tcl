@@ -394,29 +394,40 @@ proc repair_on_routes {mode} {
 # pin's and which a diode can serve. On run Q's repair-round database this
 # took the stage from 20 nets over the rule to 14 (runs/routing.rst). On run Q's routes every SRAM input had 2.7 ns of
 # setup slack or more at ss, so a buffer's delay does not bind.
+#
+# The read data outputs get the same buffer where a load stands more than
+# sram_output_reach away. In run R five dout1 pins drove 28.89 to 32.31 fF
+# against the macro's 27.56 fF limit, with their farthest loads 103 to 116 um
+# away on the repair round's database; the reach leaves room for detours.
 set sram_buffer_cell  sky130_fd_sc_hd__buf_4
 set sram_buffer_reach 200.0
+set sram_output_reach 80.0
 set sram_buffer_gap   6.0
 
 proc buffer_sram_inputs {} {
-  global block micron sram_buffer_cell sram_buffer_reach sram_buffer_gap
+  global block micron sram_buffer_cell sram_buffer_reach sram_output_reach sram_buffer_gap
   # The router learns of the new nets only from edits made in an incremental
   # global route.
   global_route -start_incremental
   set nets [dict create]
   set buffers {}
   set index 0
+  set outputs {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
     set ibox [$inst getBBox]
     foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        lappend outputs $iterm
+        continue
+      }
+      if {![$iterm isInputSignal]} {
         continue
       }
       set drivers {}
@@ -471,6 +482,67 @@ proc buffer_sram_inputs {} {
     }
   }
 
+  # Read data outputs: the buffer takes every load of the pin's net.
+  set driven 0
+  foreach iterm $outputs {
+    set inst [$iterm getInst]
+    set ibox [$inst getBBox]
+    set net [$iterm getNet]
+    set pbox [$iterm getBBox]
+    set px [expr {([$pbox xMin] + [$pbox xMax]) / 2}]
+    set py [expr {([$pbox yMin] + [$pbox yMax]) / 2}]
+    set loads {}
+    set distance 0
+    foreach other [$net getITerms] {
+      if {$other eq $iterm} {
+        continue
+      }
+      if {![$other isInputSignal]} {
+        error "antenna eco: [$inst getName]/[[$iterm getMTerm] getName] shares its net with another driver"
+      }
+      set lbox [[$other getInst] getBBox]
+      set distance [expr {max($distance, abs($px - ([$lbox xMin] + [$lbox xMax]) / 2) + abs($py - ([$lbox yMin] + [$lbox yMax]) / 2))}]
+      set load [get_pins "[[$other getInst] getName]/[[$other getMTerm] getName]"]
+      if {[llength $load] != 1} {
+        error "antenna eco: the timer has no pin [[$other getInst] getName]/[[$other getMTerm] getName]"
+      }
+      lappend loads $load
+    }
+    if {![llength $loads] || [llength [$net getBTerms]] || $distance < $sram_output_reach * $micron} {
+      continue
+    }
+    set gap [expr {int($sram_buffer_gap * $micron)}]
+    set edges [list \
+      [list [expr {[$pbox xMin] - [$ibox xMin]}] [expr {[$ibox xMin] - $gap}] $py] \
+      [list [expr {[$ibox xMax] - [$pbox xMax]}] [expr {[$ibox xMax] + $gap}] $py] \
+      [list [expr {[$pbox yMin] - [$ibox yMin]}] $px [expr {[$ibox yMin] - $gap}]] \
+      [list [expr {[$ibox yMax] - [$pbox yMax]}] $px [expr {[$ibox yMax] + $gap}]]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] -> x y
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[llength $pin] != 1} {
+      error "antenna eco: the timer has no pin [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set nets [$net getName] $net
+    insert_buffer -buffer_cell $sram_buffer_cell -net [get_nets -of_objects $pin] -load_pins $loads \
+      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+      -buffer_name sram_output_buffer_$index -net_name sram_output_net_$index
+    set buffer NULL
+    foreach other [$net getITerms] {
+      if {$other ne $iterm && [$other isInputSignal]} {
+        set buffer [$other getInst]
+      }
+    }
+    if {[llength [$net getITerms]] != 2 || $buffer eq "NULL" || [[$buffer getMaster] getName] ne $sram_buffer_cell} {
+      error "antenna eco: insert_buffer left [$inst getName]/[[$iterm getMTerm] getName] unbuffered"
+    }
+    lappend buffers $buffer
+    set is_new($buffer) 1
+    set new_net [[$buffer findITerm X] getNet]
+    dict set nets [$new_net getName] $new_net
+    incr index
+    incr driven
+  }
+
   # Only the new buffers move in legalization.
   set locked {}
   foreach inst [$block getInsts] {
@@ -504,7 +576,7 @@ proc buffer_sram_inputs {} {
     }
   }
   global_route -end_incremental -congestion_iterations 5 -allow_congestion
-  puts "antenna eco: [llength $buffers] SRAM inputs buffered ($far more than 40 um from their pin), [dict size $nets] nets to route"
+  puts "antenna eco: [expr {[llength $buffers] - $driven}] SRAM inputs and $driven outputs buffered ($far more than 40 um from their pin), [dict size $nets] nets to route"
   return $nets
 }
 

@@ -304,7 +304,28 @@ foreach iterm $free_pins {
   $iterm connect [[$free_driver findITerm X] getNet]
 }
 lappend leaf_nets [[[$free_driver findITerm X] getNet] getName]
-lappend leaf_nets [[[trunk_output $event_gate] getNet] getName]
+
+# The event gate stays in the root box, and the builder puts its tree's root
+# buffer among the sinks, so in run R the gate drove 1.3 mm of wire (420 fF
+# against its 334 fF limit, 1.9 ns of slew at ss). A large buffer beside the
+# gate now drives that wire. It is not named clktrunk_, so the balancing
+# below still finds the event branch's entry at the gate's clock pin.
+set event_net [[trunk_output $event_gate] getNet]
+set event_pins {}
+foreach iterm [$event_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend event_pins $iterm
+  }
+}
+foreach iterm $event_pins {
+  $iterm disconnect
+}
+lassign [trunk_xy $event_gate] x y
+set event_driver [trunk_buffer clkroot_event $trunk_cell $x [expr {$y - 8}] $event_net]
+foreach iterm $event_pins {
+  $iterm connect [[$event_driver findITerm X] getNet]
+}
+lappend leaf_nets [[[$event_driver findITerm X] getNet] getName]
 foreach gate $unit_gates {
   lappend leaf_nets [[[trunk_output $gate] getNet] getName]
 }
@@ -319,7 +340,7 @@ foreach inst [concat $heads $taps] {
 # tree builder neither clones the gates nor moves the planned points.
 detailed_placement
 foreach inst [$block getInsts] {
-  if {[string match clktrunk_* [$inst getName]] || $inst in $unit_gates} {
+  if {[string match clktrunk_* [$inst getName]] || $inst eq $event_driver || $inst in $unit_gates} {
     $inst setPlacementStatus FIRM
   }
 }

@@ -2,12 +2,16 @@
 # route_cleanup.tcl    Detailed routing again where violations remain
 # ----------------------------------------------------------------------------
 #
-# The repair round's second detailed route can end with shorts that its last
-# iterations no longer move (run M: 486 on met1 to met4 after the antenna
-# diodes). A new detailed_route on the routed block starts again from wide
-# search windows around each violation and keeps every clean wire. Fillers
-# are taken out first and put back last. With no violation left the stage
-# only copies the database.
+# The antenna stage's router report can list violations that are not in the
+# layout: after a route stopped by DRT-1231 and started again, the router
+# kept the 1,323 violations of the stopped attempt through every later
+# iteration of run R's stage, and drt::check_drc found none in its database.
+# The stage therefore counts violations with check_drc. With none it only
+# copies the database, since a detailed_route here can stop on DRT-1231 too,
+# and its second attempt then routes every net again (run R: antenna nets
+# from 5 to 44, setup from +0.104 to -0.019 ns). Otherwise a new
+# detailed_route on the routed block starts again from wide search windows
+# around each violation. Fillers are taken out first and put back last.
 
 source $::env(FLOW_SCRIPTS)/common.tcl
 
@@ -18,8 +22,15 @@ set reports $out/reports
 file mkdir $reports
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
 
-set count [string trim [exec sh -c "grep -c '^violation type' $reports/5_4_antenna_drc.rpt || true"]]
-puts "route cleanup: $count violations in the antenna stage's report"
+set check $reports/5_5_cleanup_check.rpt
+file delete -force $check
+drt::check_drc -output_file $check
+if {![file exists $check]} {
+  error "route cleanup: check_drc wrote no report"
+}
+set count [string trim [exec sh -c "grep -c '^violation type' $check || true"]]
+set listed [string trim [exec sh -c "grep -c '^violation type' $reports/5_4_antenna_drc.rpt || true"]]
+puts "route cleanup: $count violations found by check_drc, $listed in the antenna stage's router report"
 
 # The router can stop with DRT-1231 on a pin that it reached before (a flop's
 # RESET_B in run R's clean-up, after the antenna stage had routed its net).
