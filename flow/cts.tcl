@@ -382,6 +382,101 @@ clock_tree_synthesis \
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Far sinks
+# ----------------------------------------------------------------------------
+
+# On a net of few sinks spread over a unit, the builder stops at a leaf whose
+# sinks lie far apart: in run R, 123 register clock pins had more than the
+# 150 ps slew limit at tt, at a median of 497 um (up to 1,206 um) from their
+# clkbuf_16 leaf. Sinks more than far_reach from their leaf driver therefore
+# go, in groups within far_radius of the group's farthest sink, to a copy of
+# that driver placed among them and fed from the driver's own input, so that
+# the number of stages from the root does not change.
+set far_reach  150.0
+set far_radius 60.0
+
+proc far_groups {points} {
+  global far_radius
+  set groups {}
+  while {[llength $points]} {
+    set seed [lindex [lsort -real -decreasing -index 3 $points] 0]
+    lassign $seed -> sx sy
+    set group {}
+    set rest {}
+    foreach point $points {
+      lassign $point -> x y
+      if {abs($x - $sx) + abs($y - $sy) <= $far_radius} {
+        lappend group $point
+      } else {
+        lappend rest $point
+      }
+    }
+    lappend groups $group
+    set points $rest
+  }
+  return $groups
+}
+
+set far_nets 0
+set far_copies 0
+set far_sinks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[$iterm isInputSignal]} {
+      set master [[$inst getMaster] getName]
+      if {[string match *clkbuf* $master] || [string match *sdlclkp* $master] || [string match *mux2* $master]} {
+        set leaf 0
+      }
+      lappend sinks $iterm
+    }
+  }
+  if {!$leaf || $driver eq "" || [llength [$net getBTerms]]
+      || ![string match sky130_fd_sc_hd__clkbuf_* [[$driver getMaster] getName]]
+      || [string match clktrunk_* [$driver getName]] || [string match clkroot_* [$driver getName]]} {
+    continue
+  }
+  lassign [trunk_xy $driver] dx dy
+  set far {}
+  foreach iterm $sinks {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    if {$distance > $far_reach} {
+      lappend far [list $iterm $x $y $distance]
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set input_net [[$driver findITerm A] getNet]
+  set group_index 0
+  foreach group [far_groups $far] {
+    lassign [trunk_mean [lmap point $group {list [lindex $point 1] [lindex $point 2] 1}]] x y
+    set copy [trunk_buffer clkfar_${far_copies} [[$driver getMaster] getName] $x $y $input_net]
+    foreach point $group {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect [[$copy findITerm X] getNet]
+      incr far_sinks
+    }
+    incr far_copies
+  }
+  incr far_nets
+}
+puts "far sinks: $far_sinks sinks on $far_nets leaf nets moved to $far_copies copies of their drivers"
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Balance
 # ----------------------------------------------------------------------------
 
