@@ -304,6 +304,42 @@ names the run that covers it.
      - The event gate stands in the clock root box and drives its tree's first buffer over about 1.3 mm
        of wire, and two of its sinks (``event_id``) lie 1,070 um from the leaf buffers of the other 16.
      - medium
-     - Not fixed: the tree's structure is open (signoff/pending, clocks and electrical).
-     - signoff electrical and clocks, run Q: 1.213 ns of slew at the first buffer's input at ss, 294.23 ps
-       at ``event_id[1]``'s clock pin at tt
+     - A ``clkbuf_16`` beside the gate drives the wire to the tree (specification, section 4.3).
+     - run S: signoff electrical lists neither the gate's output nor its tree's first buffer (run R: 1.898 ns
+       of slew and 420.4 fF at ss)
+   * - L5
+     - After a detailed route stopped on DRT-1231 and started again in the same session, the router kept
+       the stopped attempt's violations (1,323 in run R) through every later iteration. The clean-up stage
+       trusted that count and routed the block again, which moved the wires off the antenna diodes (5 nets
+       to 44) and took setup from +0.104 to -0.019 ns.
+     - high
+     - The clean-up stage counts violations with ``drt::check_drc`` on the antenna stage's database and
+       routes only where it finds some.
+     - trial on run R's repair round: 0 found against 1,426 listed, no route; a copy with one cell moved
+       two sites: 25 found. Run S: 1 found against 1,367 listed, so the route ran (row L8)
+   * - L6
+     - On leaf nets of few sinks spread over a unit, the tree builder left sinks up to 1,206 um from their
+       ``clkbuf_16`` leaf, and 123 clock pins had more than 150 ps of slew at tt (run R).
+     - medium
+     - Sinks more than 150 um from their leaf go in groups of 60 um to copies of the leaf buffer, fed from
+       its input (specification, section 4.3).
+     - run S: signoff clocks passes, every clock pin within 150 ps at tt
+   * - L7
+     - Five SRAM ``dout1`` pins drove 28.89 to 32.31 fF of wire to loads 103 to 116 um away, against the
+       macro's 27.56 fF limit (run R).
+     - medium
+     - The antenna stage puts a buffer beside every SRAM output whose farthest load stands more than 80 um
+       away (47 pins).
+     - run S: signoff electrical lists no SRAM output
+   * - L8
+     - The detailed router stops with DRT-1231 when a pin reaches a sliver (0.055 um) into one of its first
+       iteration's worker boxes, 48.3 um wide, while all its access points lie outside that box. The three
+       pins of the stops in runs R and S (``u_tracker.phase[11]``, ``phase[12]`` and
+       ``u_clock_ctrl.missed_pending[2]``, each a RESET_B) are such pins, and each retry routed the block
+       again.
+     - high
+     - Not fixed. Moving the cells off the edges before a route was tried on run S's antenna database: a
+       sliver of under 0.1 um with no access point beyond it matched 586 cells, of which 522 could move,
+       and 1,968 nets would be routed again.
+     - run S: the clean-up route stopped on ``phase[12]``, and its retry left 47 antenna nets
+

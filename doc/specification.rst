@@ -274,15 +274,15 @@ A 512-sample window takes 6,144 core cycles, so a chirp's estimate cannot be pos
 The block has five clocks, each named after its port, as the following table lists. They are asynchronous to
 each other.
 
-============  ==========  ====================  ================================================
-Clock         Period      Source                Stops
-============  ==========  ====================  ================================================
-clk_core      13.333 ns   SoC clock generator   at the root gate, on the power-manager handshake
-clk_adc       40.0 ns     converter             at any time and phase
-hclk          20.0 ns     AHB fabric            at any time and phase (SoC standby)
-clk_ref       25.0 ns     disciplined reference never
-scan_clk      50.0 ns     test pad              used in shift mode only
-============  ==========  ====================  ================================================
+============  ==========  =====================  ================================================
+Clock         Period      Source                 Stops
+============  ==========  =====================  ================================================
+clk_core      13.333 ns   SoC clock generator    at the root gate, on the power-manager handshake
+clk_adc       40.0 ns     converter              at any time and phase
+hclk          20.0 ns     AHB fabric             at any time and phase (SoC standby)
+clk_ref       25.0 ns     disciplined reference  never
+scan_clk      50.0 ns     test pad               used in shift mode only
+============  ==========  =====================  ================================================
 
 Mode ``func`` defines the four functional clocks and holds ``scan_mode`` and ``scan_en`` at 0. Mode ``shift``
 defines ``scan_clk`` alone and holds both at 1. Each functional clock passes a clock mux (csync_clock_mux) that
@@ -350,13 +350,17 @@ total                                3.45        against 3.5
 ===================================  ==========  ==============================================
 
 The mux, the root gate and the clock controller's flops on the ungated clock sit in one box under the pin, so
-the first two stages have no wire to speak of. The other flops on the ungated clock (the capture unit's run-state
-registers, the cycle counter and the top's status flops) are placed beside the logic that they feed. The pin stands on the north edge at the channel between the west and middle
-macro columns, within about 2.9 mm of every core sink; on the west edge the farthest sink would be 3.3 mm
-away. Each clock gate's sinks lie in one region of the floorplan, so that no leaf spans
-two regions. After the tree is built, the groups of sinks behind each gate are balanced against each other
-by delay buffers, which uses the margin left by the budget. The converter, AHB and reference trees have no
-root gate and a few hundred sinks each near their pins.
+the first two stages have no wire to speak of. The other flops on the ungated clock (the capture unit's
+run-state registers, the cycle counter and the top's status flops) are placed beside the logic that they feed.
+The pin stands on the north edge at the channel between the west and middle macro columns, within about 2.9 mm
+of every core sink; on the west edge the farthest sink would be 3.3 mm away. Each clock gate's sinks lie in
+one region of the floorplan, so that no leaf spans two regions. The event gate stays in the root box and
+drives its tree through a ``clkbuf_16`` beside it, since the gate's own output is limited to 334 fF. Where a
+leaf buffer's sinks still lie more than 150 um from it, they are split into groups within 60 um, each driven
+by a copy of the leaf buffer that stands among them and takes the same input, so the stage count does not
+change. After the tree is built, the groups of sinks behind each gate are balanced against each other by delay
+buffers, which uses the margin left by the budget. The converter, AHB and reference trees have no root gate
+and a few hundred sinks each near their pins.
 
 5 Resets
 ========
@@ -373,17 +377,17 @@ The following table gives what each reset does alone and its minimum length. A l
 named clocks running; a clock that is stopped throughout sees the reset when it runs again only if the reset
 is still asserted.
 
-===================  ==========================================================  =========================
-Reset                Effect                                                      Minimum length
-===================  ==========================================================  =========================
+===================  ============================================================  =========================
+Reset                Effect                                                        Minimum length
+===================  ============================================================  =========================
 ``rst_n``            every domain: registers to their reset values, FIFOs          4 cycles of the slowest
                      emptied, chirp timer restarted, gate opened                   running clock (160 ns)
-CTRL.CORE_RESET      core pipeline, window, NCO, decimator, engine, estimator,    4 clk_core cycles after
-                     tracker state; a run boundary (stale FIFO entries dropped);  its synchronization
-                     not the stop controller, FIFO pointers or held data          (2 hclk writes apart)
-CTRL.RX_RESET        receive pin registers and acceptance; the core discards      4 clk_adc and 4 clk_core
-                     FIFO entries while it is set and abandons an open window     cycles
-===================  ==========================================================  =========================
+CTRL.CORE_RESET      core pipeline, window, NCO, decimator, engine, estimator,     4 clk_core cycles after
+                     tracker state; a run boundary (stale FIFO entries dropped);   its synchronization
+                     not the stop controller, FIFO pointers or held data           (2 hclk writes apart)
+CTRL.RX_RESET        receive pin registers and acceptance; the core discards       4 clk_adc and 4 clk_core
+                     FIFO entries while it is set and abandons an open window      cycles
+===================  ============================================================  =========================
 
 No port accepts a transfer while the logic behind it is in reset: the converter port accepts nothing while
 the receive side or the core is in reset (the core-running and enable levels are low), and the AHB slave
@@ -411,21 +415,21 @@ when the next chirp starts before it completes.
 Every crossing tolerates either side's clock stopping at any phase. The following table lists each crossing,
 its scheme and what a stop of either side does.
 
-==================  ==================  ==================  ===================================================
-From                To                  Scheme              Clock stop
-==================  ==================  ==================  ===================================================
-clk_adc samples     clk_core            Gray-pointer FIFOs  entries wait in flops, stale ones dropped by tag
-clk_core levels     clk_adc             two-flop            a stopped side holds its last level
-clk_ref chirp start ungated clk_core    toggle              starts during a stop are counted missed
-clk_core words      clk_ref             four-phase, held    completes after the core restarts
-hclk static config  clk_core            static              written only while the core is idle (section 8)
-hclk enable, resets clk_core            two-flop            applied when the core clock runs
-clk_core active     hclk                two-flop            held at the last level
-clk_core results    hclk                four-phase, held    completes after hclk restarts; newer results are
-                                                            counted as overrun meanwhile
-pm_stop_req         clk_core            two-flop            ungated clock
-rst_n               every domain        reset synchronizer  released when that clock runs
-==================  ==================  ==================  ===================================================
+====================  ==================  ==================  ===================================================
+From                  To                  Scheme              Clock stop
+====================  ==================  ==================  ===================================================
+clk_adc samples       clk_core            Gray-pointer FIFOs  entries wait in flops, stale ones dropped by tag
+clk_core levels       clk_adc             two-flop            a stopped side holds its last level
+clk_ref chirp start   ungated clk_core    toggle              starts during a stop are counted missed
+clk_core words        clk_ref             four-phase, held    completes after the core restarts
+hclk static config    clk_core            static              written only while the core is idle (section 8)
+hclk enable, resets   clk_core            two-flop            applied when the core clock runs
+clk_core active       hclk                two-flop            held at the last level
+clk_core results      hclk                four-phase, held    completes after hclk restarts; newer results are
+                                                              counted as overrun meanwhile
+pm_stop_req           clk_core            two-flop            ungated clock
+rst_n                 every domain        reset synchronizer  released when that clock runs
+====================  ==================  ==================  ===================================================
 
 Every crossing and asynchronous input is bounded by ``set_max_delay -ignore_clock_latency`` with its hold
 check cut, and no bound exceeds 13.333 ns.

@@ -210,3 +210,33 @@ area without the macros.
      - 0 (router after the clean-up route)
      - 454,387 (synthesis)
      - routing.rst
+   * - trial, antenna stage with SRAM output buffers and the checked clean-up, on run R's repair round
+     - 48b5b6e / fa0ac1d
+     - antenna stage, 4 antenna nets; clean-up copied (check_drc 0); final database, no sign-off run
+     - +0.077 (flow's final report)
+     - 0.000
+     - +0.240
+     - 0
+     - 0 (check_drc)
+     - 454,387 (synthesis)
+     - routing.rst
+   * - S, event gate driver, far clock sinks, SRAM output buffers, checked clean-up (release 1.3)
+     - 48b5b6e / fa0ac1d
+     - one make from an empty folder; clean-up route after one check_drc violation; GDS; views; sign-off run
+     - +0.024 (sign-off)
+     - 0.000
+     - met (sign-off)
+     - 0
+     - 0 (router and drc deck)
+     - 454,387 (synthesis)
+     - routing.rst
+   * - trial, cells moved off the router's worker edges before run S's clean-up route
+     - 48b5b6e / fa0ac1d with the move script
+     - clean-up route without a stop, 18 antenna nets; final database, no sign-off run
+     - +0.095 (flow's final report)
+     - 0.000
+     - +0.288
+     -
+     - 0 (router)
+     - 454,387 (synthesis)
+     - routing.rst

@@ -11,58 +11,56 @@ notes with the pin order are in doc/integration.rst.
 
 ![Routed block](runs/grafton_csync_routed.png)
 
-The block after run R (runs/routing.rst): the SRAM ring around the transform engine, the receive, estimator,
+The block after run S (runs/routing.rst): the SRAM ring around the transform engine, the receive, estimator,
 tracker and register-file column on the west side, the converter, chirp and AHB pins packed under that column
 on the south edge, and the core clock's root under its pins on the north edge.
 
 ## Status
 
-The design is **not signed off**. Release 1.2 is the routed block of run R (runs/routing.rst), with the RTL of
-commit 48b5b6e and the flow of commit e3916bb. Its recorded sign-off run (runs/signoff.csv) gives SIGNOFF
-OPEN, with 24 checks passed and antenna, slack, clocks and electrical open, each in signoff/pending: setup
--0.019 ns at ss on 1 endpoint, 44 antenna nets, 19 slew and 6 capacitance pins at ss, 123 clock pins over
-150 ps at tt; hold passes. The lock check was not applicable in that run, since the build ran in a second
-checkout of the repository with no lock beside it; `signoff run --only lock` passes on the same commit.
-
-Run R was started by `make signoff NUM_THREADS=8` in an empty build folder. Its checkout was moved from commit
-ab0d0a6 to 6569fdd before the antenna stage began (only the antenna stage's script differs), and that make
-stopped in the clean-up stage on DRT-1231. A second `make signoff` in the same folder on commit e3916bb, which
-gave that stage a retry, redid the clean-up stage and everything after it. So release 1.2 is not one make from
-an empty folder either. Release 1.1 (run P) keeps its record in runs/routing.rst, and its runs/signoff.csv in commit
-39230bf; run Q's is runs/signoff_run_q.csv. Rows of the following table that name run R come from run R. The others come from
-earlier runs and were not measured again.
+The design is **not signed off**. Release 1.3 is the routed block of run S (runs/routing.rst), with the RTL of
+commit 48b5b6e and the flow of commit fa0ac1d. It was built by one `make signoff NUM_THREADS=7` in an empty
+build folder, and every stage ran once. Its recorded sign-off run (runs/signoff.csv), made on commit 2e05113
+once the pending list had lost its setup and clock slew rows, gives SIGNOFF OPEN, with 26 checks passed and
+antenna and electrical open, each in signoff/pending: 47 antenna nets, 10 slew pins on three nets and one
+capacitance pin at ss. Setup, hold, recovery, removal and clock pin slew pass. Of the own checks, every one
+passes except the insertion delay of clk_core (5.213 ns) and hclk (3.586 ns) at ss; clk_core's skew passes
+with 0.556 ns. Release 1.2 (run R) keeps its record in runs/routing.rst and its runs/signoff.csv in commit
+f944722. Rows of the following table that name run S come from run S. The others come from earlier runs and
+were not measured again.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock at ss_100C_1v60 with 5% OCV | 13.333 ns, setup met | WNS -0.019 ns on 1 of 12,933 endpoints, decimator operand into product (pending) | signoff run, run R |
-| Hold at ss, tt and ff | met in both modes | met; worst +0.264 ns at ss, +0.071 ns at tt and +0.014 ns at ff in func, +0.272, +0.071 and +0.014 ns in shift | signoff run, run R |
-| Clock skew per domain | 0.6 ns at ss and ff | clk_core 0.852 ns at ss in run R, 0.816 ns in run P (pending); every other domain and corner passes | scripts/clock_skew.py, runs R and P |
-| Insertion delay per domain | 3.5 ns at ss and ff | clk_core 5.362 ns and hclk 3.607 ns at ss in run R; best clk_core 4.686 ns and hclk 3.517 ns in run P (pending); clk_adc and clk_ref pass, every domain passes at ff | scripts/clock_skew.py, runs R and P |
-| Clock pin slew | 150 ps at tt | 426.46 ps on 123 of 6,221 clock pins (pending) | signoff run, run R |
-| Recovery and removal, every reset | met at ss and ff | met; worst recovery +2.474 ns (core, ss), worst removal +0.122 ns (clk_ref, ff) | scripts/reset_timing.py, run R |
-| Core reset release | within one 13.333 ns cycle at ss and ff | met, with 2.474 ns of recovery slack at ss and 8.779 ns at ff | scripts/reset_timing.py, run R |
-| Starting utilization | 45% | 45.1% at floorplan (every instance over the core), 46.2% after placement | check_floorplan, run R |
+| Clock at ss_100C_1v60 with 5% OCV | 13.333 ns, setup met | met; WNS +0.024 ns, ``u_estimator.state[2]`` into ``u_clock_ctrl.missed_pending[11]`` | signoff run, run S |
+| Hold at ss, tt and ff | met in both modes | met; worst +0.288 ns at ss, +0.128 ns at tt and +0.046 ns at ff in func, +0.218, +0.099 and +0.055 ns in shift | signoff run, run S |
+| Clock skew per domain | 0.6 ns at ss and ff | met; clk_core 0.556 ns at ss, every other domain and corner lower | scripts/clock_skew.py, run S |
+| Insertion delay per domain | 3.5 ns at ss and ff | clk_core 5.213 ns and hclk 3.586 ns at ss in run S; lowest clk_core 4.686 ns and hclk 3.517 ns in run P (pending); clk_adc and clk_ref pass, every domain passes at ff | scripts/clock_skew.py, runs S and P |
+| Clock pin slew | 150 ps at tt | met; worst 119.42 ps, ``u_clock_ctrl.u_reset_ref.stage2`` | signoff run, run S |
+| Recovery and removal, every reset | met at ss and ff | met; worst recovery +2.622 ns (core, ss), worst removal +0.121 ns (clk_ref, ff) | scripts/reset_timing.py, run S |
+| Core reset release | within one 13.333 ns cycle at ss and ff | met, with 2.622 ns of recovery slack at ss and 8.854 ns at ff | scripts/reset_timing.py, run S |
+| Starting utilization | 45% | 45.1% at floorplan (every instance over the core), 46.2% after placement | check_floorplan, run S |
 | Outline | about 1.5:1, long side south; 4.4 to 4.6 mm2 | die 2,617.40 x 1,754.40 um (4.59 mm2), core 2,597.16 x 1,732.64 um | run N |
-| Routing | no overflow, no violation, met1 to met5 | no overflow, 0 router violations, drc deck 0, lvs pass, met1 to met5 | signoff run, run R |
-| Antenna | no net over the rule | 44 nets (pending) | signoff run, run R |
+| Routing | no overflow, no violation, met1 to met5 | no overflow, 0 router violations, drc deck 0, lvs pass, met1 to met5 | signoff run, run S |
+| Antenna | no net over the rule | 47 nets (pending) | signoff run, run S |
 | Static IR drop | 3% per rail | 0.36% on VPWR (6.48 mV) and 0.34% on VGND, fed at all 254 strap ends (estimate: the SRAMs' power is assumed) | signoff run of the power and IR checks, run N |
-| Electrical (slew, capacitance, fanout) | within the library limits in both modes | 19 pins over the slew limit at ss (worst 1.898 ns, the event clock's first buffer), capacitance over on 6 pins at ss (pending) | signoff run, run R |
+| Electrical (slew, capacitance, fanout) | within the library limits in both modes | 10 pins over the slew limit at ss on three nets (worst 1.513 ns), one pin over its capacitance limit at ss (pending); tt and ff pass | signoff run, run S |
 | Clock stop and restart | no unknown output | none at 41,302 edges across 24 stops (four-state) | scripts/stop_xcheck.sh on the synthesized netlist |
 | Stop and restart run | 10 clk_adc and hclk stops, 2 clk_core stops in under 50,000 cycles; no lost or repeated sample; data within 10 clk_adc cycles | 30 of 30 figures pass: 16 clk_adc, 13 hclk and 2 clk_core stops in 48,927 cycles, none lost or repeated, data within 8 cycles | scripts/check_stop_restart.py on the testbench's stop_restart run |
 | Update latency | at most 6,000 core cycles | 4,786 | testbench workload |
 | Missed chirps in the workload | 0 | 0 | testbench workload |
 | Estimates resume after a core restart | within 2 intervals | 11,260 core cycles (1.50 intervals) from the first chirp start after the restart, 13,861 (1.85) from the restart | testbench stop_restart |
 | No unknown output after reset | none | none in 45,595 clock edges with the core idle | scripts/reset_xcheck.sh on the synthesized netlist |
-| Scan shift | every chain | 16 chains, 6,221 flops, each scan_out equal to its scan_in delayed by the chain length | flow/scan_shift.py on the final netlist, run R |
-| Cells | about 36,000 (limit 72,000) | 59,059 synthesized, 68,328 placed in the final netlist | signoff run, run R |
-| Coverage | 90% of lines and branches | 98.892% of lines, 98.281% of branches | signoff run, run R |
-| Mutants | 85% of all, 70% of control | 27 of 30, 20 of 20 | signoff run, run R |
-| Hand-off views | every view read back | GDS, LEF, three Liberty models, two netlists, three SPEF and six SDC read back | make views, run R |
+| Scan shift | every chain | 16 chains, 6,221 flops, each scan_out equal to its scan_in delayed by the chain length | flow/scan_shift.py on the final netlist, run S |
+| Cells | about 36,000 (limit 72,000) | 59,059 synthesized, 69,029 placed in the final netlist | signoff run, run S |
+| Coverage | 90% of lines and branches | 98.892% of lines, 98.281% of branches | signoff run, run S |
+| Mutants | 85% of all, 70% of control | 27 of 30, 20 of 20 | signoff run, run S |
+| Hand-off views | every view read back | GDS, LEF, three Liberty models, two netlists, three SPEF and six SDC read back | make views, run S |
 
-Releases 1.1 and 1.2 carry two changes that release 1.0 does not contain: the tracker keeps each frame's
+Releases 1.1 to 1.3 carry two changes that release 1.0 does not contain: the tracker keeps each frame's
 offset, first sample index and latency until its result is posted (design review, row C7), and the core
-clock's unit gates hang on a planned trunk of ``clkbuf_16`` (specification, section 4.3). Release 1.2 also
-packs only the clock controller's flops into the clock root box (design review, row L1).
+clock's unit gates hang on a planned trunk of ``clkbuf_16`` (specification, section 4.3). Releases 1.2 and
+1.3 also pack only the clock controller's flops into the clock root box (design review, row L1). Release 1.3
+adds the event gate's driver, the far sinks' copies of their leaf buffers, the SRAM output buffers and the
+checked clean-up route (design review, rows L4 to L7).
 
 ### Release 1.0
 
@@ -83,9 +81,9 @@ Known open points, each found by a test, a probe or reading:
 
 - Neither the core clock nor hclk meets 3.5 ns of insertion delay at ss. Three structures were tried: the
   stock tree (run L, 7.259 ns), the tree builder with the root cells under the pin and the groups balanced
-  (run N, 6.738 ns, skew 1.294 ns), and a planned trunk of ``clkbuf_16`` to the unit gates (run O, 4.694 ns
-  and 0.821 ns of skew on its detailed routes before the repair round). The latest sinks lie under the widest
-  unit gates, whose leaf trees take 2.1 to 2.3 ns (runs/routing.rst).
+  (run N, 6.738 ns, skew 1.294 ns), and a planned trunk of ``clkbuf_16`` to the unit gates (runs O to S, 4.686
+  to 5.362 ns; run S 5.213 ns with 0.556 ns of skew). The latest sinks lie under the widest unit gates, whose
+  leaf trees take 2.1 to 2.3 ns, and the group balancing lifts the other groups to them (runs/routing.rst).
 - Setup misses by 0.168 ns at ss on 14 endpoints of the dechirp mixer in release 1.0: the root gate drives 256
   fF with 1.16 ns of slew before the first tree buffer, so those launches come 1.03 ns after their captures.
 - The repair round leaves 137 nets over the antenna rule. A second round of diodes, with the other wires kept
@@ -96,17 +94,19 @@ Known open points, each found by a test, a probe or reading:
   so a rebuild at 8 threads throughout gives a slightly different database.
 - Up to release 1.1 the flow's own stage reports after routing timed pin loads only (setup +2.680 ns on run P's
   final database, where sign-off read -0.143 ns); since commit 639044d they read the extracted wires back.
-- In run R the antenna stage's first route stalled at 1,323 violations from its sixth iteration to its 24th,
-  where the same stage on run Q's database reached 0; the cause was not found. The clean-up route then
-  cleared them, but as the first route of a new session it routed the whole block again: antenna nets went
-  from 5 to 44 and setup from +0.104 ns to -0.019 ns. The antenna stage does not stop on router violations.
-- The event gate stands in the clock root box, and its tree's first buffer, 1.3 mm away, sees 1.898 ns of
-  slew at ss; its output carries 420.4 fF against 334.2 fF (run R). Two of its 18 sinks (``event_id``) lie
-  1,070 um from the leaf buffers of the rest.
-- In run R a capture register of ``g_ram[0]`` stands 410 um from its leaf buffer, which gives the worst clock
-  pin slew (426.46 ps at tt).
+- The detailed router stops with DRT-1231 where a pin reaches 0.055 um into one of its first iteration's
+  worker boxes (48.3 um wide) with all its access points outside it. The stage then routes again, but the
+  second attempt routes every net and keeps the stopped attempt's violations as stale markers. In run S the
+  antenna stage's first route stopped so, and so did the clean-up route, which one real violation had started:
+  antenna nets went from 9 to 47, and setup from +0.093 ns (the stage's read before its fifth round) to
+  +0.024 ns. Moving the cells off the worker edges before the clean-up route was tried on a copy of run S's
+  database (18 antenna nets, setup +0.095 ns, no stop), but is not part of the flow (design review, row L8).
+- The antenna stage leaves nets over the rule whose pins already had a diode from an earlier round (run S: 9
+  after six rounds), and it repairs slew on the routes by resizing only: three nets miss the slew limit at ss.
+- The clean-up stage trusts ``drt::check_drc``; the check was seen to find 25 violations on a copy with one
+  routed cell moved, and none on run R's antenna database, whose router report listed 1,323.
 - A pin swap on a routed database is routed again only since commit 6569fdd: run Q's antenna stage swapped
-  pins on 6 cells and kept their old wires (its LVS passed). No test covers the fix; run R swapped no pin.
+  pins on 6 cells and kept their old wires (its LVS passed). No test covers the fix.
 - In one OpenROAD session the detailed router's later rounds route only the nets that its first round knew:
   a repair there that inserts buffers leaves their nets open, and the router's report does not show it (run
   Q). The antenna stage therefore only resizes and places diodes, stops on a net without wires, and does not
@@ -124,7 +124,7 @@ Known open points, each found by a test, a probe or reading:
   (scripts/reset_xcheck.sh and scripts/stop_xcheck.sh) cover reset with the core idle and a clock stop and
   restart, on the synthesized netlist, not the whole workload.
 - Global placement of the 4.6 mm2 outline takes about 22 minutes at 8 threads. CI runs `make test` beside it
-  on the other cores; the last CI on record took 1,960 s, against an aim of 20 minutes.
+  on the other cores; the last CI on record took 2,064 s, against an aim of 20 minutes.
 - The scan inputs' port buffers are inserted at their pins but move in global placement, and four of them
   miss the slew limit at ss.
 - Synthesis grew by 7,450 cells when the estimator's root step was pipelined: ABC's delay mapping turned full
@@ -155,7 +155,7 @@ The main targets are listed in the following table.
 | Target | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, pins, macro ring, taps, grid, scan flops, scan input buffers, global placement (west units fenced, the core clock's root cells fixed under their pins, channels held to 30% density), chain stitching and detailed placement |
-| `make route` | clock trees with the core's and hclk's sink groups balanced and repair at ss, tt and ff; repair in the shift mode at ss and ff; global routing with repair and antenna diodes on the routes; detailed routing, fillers, and a repair round on extracted parasitics (diodes on the detailed routes, slew, load, setup and hold, then layer jumps on new global routes) with the block routed again; the antenna stage (diodes in free row slots for the pins over the antenna rule, and a second repair of slew, load, setup and hold on the extracted routes, in up to four rounds of one session, where only the changed nets are routed again after the first); a clean-up route where violations remain; the final database, netlists and GDS |
+| `make route` | clock trees (a planned core trunk, the event gate's driver beside it, far sinks on copies of their leaf buffers) with the core's and hclk's sink groups balanced and repair at ss, tt and ff; repair in the shift mode at ss and ff; global routing with repair and antenna diodes on the routes; detailed routing, fillers, and a repair round on extracted parasitics (diodes on the detailed routes, slew, load, setup and hold, then layer jumps on new global routes) with the block routed again; the antenna stage (buffers beside far-driven SRAM inputs and far-loaded SRAM outputs, then diodes in free row slots for the pins over the antenna rule and a repair of slew, load and setup on the extracted routes, in up to six rounds of one session, where only the changed nets are routed again after the first); a clean-up route only where `check_drc` finds violations; the final database, netlists and GDS |
 | `make views` | the hand-off views from the final database (GDS, LEF abstract, Liberty models at three corners, netlists, SPEF at three corners, stand-alone SDC for both modes, pin order), each read back by another tool; `views-bad` refuses a truncated Liberty |
 | `make signoff` | `make route` and `make views`, then the whole `signoff run` with `--record` (runs/signoff.csv) and the project's own checks (`make own-checks`), whose verdicts stand whatever the command's |
 | `make early` | `signoff run --early` on the placed database |
