@@ -13,8 +13,9 @@ module csync_chirp_nco
   input  logic         chirp_event,
   input  logic [1:0]   event_id,
   input  replica_set_t replica_set,
-  input  logic         replica_load_current,
+  input  logic         replica_clear,
   input  logic         replica_load_next,
+  output logic         replica_ready,
   input  logic         sample_valid,
   input  logic         sample_first,
   input  logic [3:0]   sample_offset,
@@ -64,10 +65,12 @@ module csync_chirp_nco
   ramp_set_t   loaded_set;
   ramp_set_t   current_set;
   ramp_set_t   next_set;
+  logic [1:0]  current_id;
   logic [1:0]  next_id;
+  logic        current_valid;
   logic        next_valid;
   logic        take_next;
-  logic        current_enable;
+  logic        keep_current;
   logic        current_clk;
   logic        next_clk;
 
@@ -76,12 +79,15 @@ module csync_chirp_nco
   assign loaded_set.phase_per_sample = replica_set.phase_per_cycle;
   assign loaded_set.rate_per_sample  = replica_set.rate_per_cycle;
 
-  assign take_next      = chirp_event & next_valid & (event_id == next_id);
-  assign current_enable = replica_load_current | take_next;
+  // Each chirp event names the words that chirp control applied. A chirp
+  // whose words match neither set gets no replica and is not captured.
+  assign take_next     = chirp_event & next_valid & (event_id == next_id);
+  assign keep_current  = chirp_event & current_valid & (event_id == current_id);
+  assign replica_ready = (take_next | keep_current) & ~replica_clear;
 
   csync_clock_gate u_current_gate (
     .clk         (clk),
-    .enable      (current_enable),
+    .enable      (take_next),
     .test_enable (scan_en),
     .gclk        (current_clk)
   );
@@ -89,10 +95,10 @@ module csync_chirp_nco
   always_ff @(posedge current_clk or negedge rst_n) begin
     if (!rst_n) begin
       current_set <= '0;
-    end else if (replica_load_current) begin
-      current_set <= loaded_set;
+      current_id  <= '0;
     end else begin
       current_set <= next_set;
+      current_id  <= next_id;
     end
   end
 
@@ -113,17 +119,22 @@ module csync_chirp_nco
     end
   end
 
-  // A direct load drops any stored next set, so a set left over from an
-  // earlier enable can never replace the one just loaded.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_valid <= 1'b0;
-    end else if (replica_load_current) begin
-      next_valid <= 1'b0;
-    end else if (replica_load_next) begin
-      next_valid <= 1'b1;
-    end else if (take_next) begin
-      next_valid <= 1'b0;
+      current_valid <= 1'b0;
+      next_valid    <= 1'b0;
+    end else if (replica_clear) begin
+      current_valid <= 1'b0;
+      next_valid    <= 1'b0;
+    end else begin
+      if (chirp_event) begin
+        current_valid <= replica_ready;
+      end
+      if (replica_load_next) begin
+        next_valid <= 1'b1;
+      end else if (take_next) begin
+        next_valid <= 1'b0;
+      end
     end
   end
 

@@ -521,14 +521,33 @@ module csync_estimator
   assign estimate.phase     = cordic_z;
   assign estimate.doppler   = doppler;
 
-  // The first estimate after enable or reset carries no Doppler
+  // The first estimate begun after an enable rise or a reset carries no
+  // Doppler. Frames that finish while the enable is low keep theirs.
+  logic enable_previous;
+  logic enable_rise;
+  logic restart_pending;
+  logic estimate_begin;
+
+  assign enable_rise    = core_enable & ~enable_previous;
+  assign estimate_begin = (state == IDLE) & start;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      prev_valid <= 1'b0;
-    end else if (!core_enable) begin
-      prev_valid <= 1'b0;
-    end else if ((state == WRITE) & channel) begin
-      prev_valid <= 1'b1;
+      enable_previous <= 1'b0;
+      restart_pending <= 1'b0;
+      prev_valid      <= 1'b0;
+    end else begin
+      enable_previous <= core_enable;
+      if (estimate_begin) begin
+        restart_pending <= 1'b0;
+      end else if (enable_rise) begin
+        restart_pending <= 1'b1;
+      end
+      if (estimate_begin & (restart_pending | enable_rise)) begin
+        prev_valid <= 1'b0;
+      end else if ((state == WRITE) & channel) begin
+        prev_valid <= 1'b1;
+      end
     end
   end
 

@@ -24,6 +24,7 @@ module csync_rx_capture (
   input  logic        core_running,
   input  logic        rx_flush,
   input  logic        chirp_event,
+  input  logic        replica_ready,
   input  logic [15:0] event_stamp,
   input  logic [15:0] cycle_count,
   input  logic        window_complete,
@@ -40,12 +41,14 @@ module csync_rx_capture (
   // Chirp status
   output logic        chirp_abort,
   output logic        chirp_late,
+  output logic        replica_miss,
   output logic [15:0] dropped_count,
   output logic [31:0] first_sample_index,
   output logic [3:0]  first_offset
 );
 
-  localparam int LATE_LIMIT = 9;
+  localparam int LATE_LIMIT   = 9;
+  localparam int RESUME_LIMIT = 15;
   localparam int GAP_LIMIT  = 4;
 
   logic        core_rx_enable;
@@ -246,37 +249,68 @@ module csync_rx_capture (
   // --------------------------------------------------------------------------
 
   logic        armed;
+  logic        armed_resuming;
   logic        in_progress;
   logic [2:0]  gap_count;
+  logic [3:0]  resume_age;
+  logic        resuming;
   logic [15:0] event_age;
   logic        event_taken;
+  logic        overdue;
   logic        late;
   logic        abandon;
+  logic        abandoned;
   logic        start;
 
   assign event_taken = chirp_event & core_enable & core_running;
   assign event_age   = cycle_count - event_stamp;
 
+  // Acceptance resumes two to four clk_adc edges after a run begins, so a
+  // chirp that starts within RESUME_LIMIT cycles of it may take up to
+  // RESUME_LIMIT cycles for its first sample. The offset stays exact.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resume_age <= 4'd0;
+    end else if (run_begin) begin
+      resume_age <= 4'd0;
+    end else if (resume_age != 4'd15) begin
+      resume_age <= resume_age + 4'd1;
+    end
+  end
+
+  assign resuming = run_begin | (resume_age != 4'd15);
+
   // A pending chirp whose first sample has not come is late once the limit
   // passes, so a chirp with no samples at all is still counted as missed.
-  assign late    = armed & (event_taken | ~core_running | rx_flush | (event_age > 16'(LATE_LIMIT)));
+  assign overdue = (event_age > 16'(RESUME_LIMIT)) | (~armed_resuming & (event_age > 16'(LATE_LIMIT)));
+  assign late    = armed & (event_taken | ~core_running | rx_flush | overdue);
   assign start   = armed & ~late & emit;
   assign abandon = in_progress & ~window_complete
                  & (event_taken | ~core_running | rx_flush | (gap_count > 3'(GAP_LIMIT)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      armed       <= 1'b0;
-      in_progress <= 1'b0;
-      chirp_late  <= 1'b0;
-      chirp_abort <= 1'b0;
+      armed          <= 1'b0;
+      armed_resuming <= 1'b0;
+      in_progress    <= 1'b0;
+      chirp_late     <= 1'b0;
+      replica_miss   <= 1'b0;
+      abandoned      <= 1'b0;
     end else begin
-      armed       <= event_taken | (armed & ~late & ~emit);
-      in_progress <= start | (in_progress & ~window_complete & ~abandon);
-      chirp_late  <= late;
-      chirp_abort <= abandon;
+      armed          <= (event_taken & replica_ready) | (armed & ~late & ~emit);
+      in_progress    <= start | (in_progress & ~window_complete & ~abandon);
+      chirp_late     <= late;
+      replica_miss   <= event_taken & ~replica_ready;
+      abandoned      <= abandon;
+      if (event_taken) begin
+        armed_resuming <= resuming;
+      end
     end
   end
+
+  // The frame buffer may take a window's last sample in the cycle of the
+  // abandon. The window is then complete and its chirp is not missed.
+  assign chirp_abort = abandoned & ~window_complete;
 
   // Cycles since the previous sample. This equals the stamp difference
   // because the gate stays open while a chirp is in progress.

@@ -6,6 +6,7 @@ module csync_tracker
   import csync_pkg::*;
 (
   input  logic           clk,
+  input  logic           rst_free_n,
   input  logic           rst_n,
   input  logic           scan_en,
   input  logic           core_enable,
@@ -18,11 +19,12 @@ module csync_tracker
   input  logic           chirp_late,
   input  logic           chirp_abort,
   input  logic           buffer_miss,
+  input  logic           replica_miss,
   input  logic [3:0]     first_offset,
   input  logic [31:0]    first_sample_index,
   input  logic [15:0]    dropped_count,
   output replica_set_t   replica_set,
-  output logic           replica_load_current,
+  output logic           replica_clear,
   output logic           replica_load_next,
   output logic           words_req,
   output chirp_words_t   chirp_words,
@@ -37,7 +39,6 @@ module csync_tracker
     IDLE,
     MULTIPLY,
     PRODUCT,
-    LOAD_CURRENT,
     LOAD_NEXT,
     POST_WORDS,
     POST_RESULT
@@ -319,17 +320,11 @@ module csync_tracker
 
         PRODUCT: begin
           operation <= next_operation;
-          if (operation == RATE_PRODUCT) begin
-            state <= LOAD_CURRENT;
-          end else if (operation == FINE_RATE_PRODUCT) begin
+          if ((operation == RATE_PRODUCT) | (operation == FINE_RATE_PRODUCT)) begin
             state <= LOAD_NEXT;
           end else begin
             state <= MULTIPLY;
           end
-        end
-
-        LOAD_CURRENT: begin
-          state <= IDLE;
         end
 
         LOAD_NEXT: begin
@@ -337,7 +332,9 @@ module csync_tracker
         end
 
         POST_WORDS: begin
-          if (words_free) begin
+          if (words_free & init_mode) begin
+            state <= IDLE;
+          end else if (words_free) begin
             state <= POST_RESULT;
           end
         end
@@ -353,12 +350,10 @@ module csync_tracker
     end
   end
 
-  assign replica_load_current = (state == LOAD_CURRENT);
-  assign replica_load_next    = (state == LOAD_NEXT);
+  assign replica_load_next = (state == LOAD_NEXT);
 
-  // Waiting for chirp control is not counted as busy, so a core stop never
-  // waits on clk_ref. The post completes after the restart.
-  assign busy = ((state == IDLE) & (init_pending | update_pending)) | ((state != IDLE) & (state != POST_WORDS));
+  // The post of words waits only on clk_ref, which never stops
+  assign busy = ((state == IDLE) & (init_pending | update_pending)) | (state != IDLE);
 
   // --------------------------------------------------------------------------
   // Loop state updates
@@ -495,21 +490,27 @@ module csync_tracker
   assign replica_set.fine_frequency  = replica_fine_frequency;
 
   logic last_product;
+  logic set_done;
 
   assign last_product = product_done & (operation == FINE_RATE_PRODUCT);
+  assign set_done     = last_product | (product_done & (operation == RATE_PRODUCT));
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      identifier     <= '0;
-      replica_id <= '0;
-    end else if (init_start) begin
-      identifier     <= '0;
-      replica_id <= '0;
-    end else if (last_product) begin
-      identifier     <= identifier + 2'd1;
-      replica_id <= identifier + 2'd1;
+  // An enable rise and the start of the loops empty the NCO's sets. The
+  // zero words then go to chirp control under a new identifier, so no chirp
+  // that still carries earlier words finds a set.
+  assign replica_clear = enable_rise | init_start;
+
+  // The identifier survives a core reset, as chirp control's words do, so
+  // an identifier issued after the reset is not one that chirp control holds.
+  always_ff @(posedge clk or negedge rst_free_n) begin
+    if (!rst_free_n) begin
+      identifier <= '0;
+    end else if (set_done) begin
+      identifier <= identifier + 2'd1;
     end
   end
+
+  assign replica_id = identifier;
 
   logic words_clock;
 
@@ -701,7 +702,7 @@ module csync_tracker
   logic [16:0] missed_sum;
   logic [15:0] missed;
 
-  assign missed_events = 3'(event_missed) + 3'(chirp_late) + 3'(chirp_abort) + 3'(buffer_miss);
+  assign missed_events = 3'(event_missed) + 3'(chirp_late) + 3'(chirp_abort) + 3'(buffer_miss) + 3'(replica_miss);
   assign missed_sum    = 17'(missed) + 17'(missed_events);
 
   always_ff @(posedge clk or negedge rst_n) begin

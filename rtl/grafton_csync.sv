@@ -187,6 +187,8 @@ module grafton_csync
   logic        chirp_finished;
   logic        chirp_abort;
   logic        chirp_late;
+  logic        replica_ready;
+  logic        replica_miss;
   logic [15:0] dropped_count;
   logic [31:0] first_sample_index;
   logic [3:0]  first_offset;
@@ -210,6 +212,7 @@ module grafton_csync
     .core_running       (core_running),
     .rx_flush           (rx_flush),
     .chirp_event        (chirp_event),
+    .replica_ready      (replica_ready),
     .event_stamp        (event_stamp),
     .cycle_count        (cycle_count),
     .window_complete    (chirp_finished),
@@ -222,6 +225,7 @@ module grafton_csync
     .sample_q1          (sample_q1),
     .chirp_abort        (chirp_abort),
     .chirp_late         (chirp_late),
+    .replica_miss       (replica_miss),
     .dropped_count      (dropped_count),
     .first_sample_index (first_sample_index),
     .first_offset       (first_offset)
@@ -232,7 +236,7 @@ module grafton_csync
   // --------------------------------------------------------------------------
 
   replica_set_t replica_set;
-  logic         replica_load_current;
+  logic         replica_clear;
   logic         replica_load_next;
   logic         nco_valid;
   logic         nco_first;
@@ -251,8 +255,9 @@ module grafton_csync
     .chirp_event          (chirp_event),
     .event_id             (event_id),
     .replica_set          (replica_set),
-    .replica_load_current (replica_load_current),
+    .replica_clear        (replica_clear),
     .replica_load_next    (replica_load_next),
+    .replica_ready        (replica_ready),
     .sample_valid         (sample_valid),
     .sample_first         (sample_first),
     .sample_offset        (sample_offset),
@@ -454,6 +459,7 @@ module grafton_csync
 
   csync_tracker u_tracker (
     .clk                  (clk_gated),
+    .rst_free_n           (rst_free_n),
     .rst_n                (rst_core_n),
     .scan_en              (scan_en),
     .core_enable          (core_enable),
@@ -466,11 +472,12 @@ module grafton_csync
     .chirp_late           (chirp_late),
     .chirp_abort          (chirp_abort),
     .buffer_miss          (buffer_miss),
+    .replica_miss         (replica_miss),
     .first_offset         (first_offset),
     .first_sample_index   (first_sample_index),
     .dropped_count        (dropped_count),
     .replica_set          (replica_set),
-    .replica_load_current (replica_load_current),
+    .replica_clear        (replica_clear),
     .replica_load_next    (replica_load_next),
     .words_req            (words_req),
     .chirp_words          (chirp_words),
