@@ -131,8 +131,9 @@ package csync_tb_pkg;
     logic            post_known;
   } result_t;
 
-  // The replica words are those the NCO must use for the chirp: its chirp
-  // words when the tracker posted them since its last restart, else zero.
+  // A captured chirp always uses the replica of its own chirp words. A chirp
+  // that starts after an enable rise and before the zero words posted for
+  // that rise are applied finds no replica set and is refused.
   typedef struct packed {
     longint      core_cycle;
     longint      ref_cycle;
@@ -142,6 +143,8 @@ package csync_tb_pkg;
     logic [31:0] frequency;
     logic [15:0] phase;
     logic        matched;
+    logic        refused;
+    logic        refused_maybe;
     logic        replica_known;
     logic [7:0]  replica_fine;
     logic [31:0] replica_frequency;

@@ -317,16 +317,34 @@ module grafton_csync_tb;
   // Words posted with a result; applied at the end of the interval running then
   bit          words_pending = 1'b0;
   bit          words_unknown = 1'b0;
-  bit          words_old_or_new = 1'b0;
   logic [8:0]  pending_step = '0;
   logic [7:0]  pending_fine = '0;
   logic [31:0] pending_frequency = '0;
   logic [15:0] pending_phase = '0;
   int          long_intervals = 0;
 
-  // Tracker restart in which the pending and the applied words were posted
-  int          pending_epoch = -1;
-  int          applied_epoch = -1;
+  // Enable rise seen by the core and the zero words posted for it
+  //
+  // The rise cycle ends 3 core edges after the hclk edge that ends an ENABLE
+  // write, or 7 after the one that ends the write clearing CORE_RESET. The
+  // tracker's start sequence posts the zero words 37 cycles after the rise,
+  // and chirp control takes them on the third clk_ref edge after that, so
+  // a chirp_start edge up to 41 core edges after the rise keeps the old
+  // words and one from 46 on applies the zero words. Each bound here keeps
+  // two cycles for the synchronizers.
+  localparam int ENABLE_RISE_DELAY = 3;
+  localparam int RESET_RISE_DELAY  = 7;
+  localparam int RISE_SLACK        = 2;
+  localparam int ZERO_POST_DELAY   = 37;
+  localparam int ZERO_KEPT         = 41 - RISE_SLACK;
+  localparam int ZERO_APPLIED      = 46 + RISE_SLACK;
+  localparam int EVENT_DELAY       = 4;
+
+  bit          zero_due = 1'b0;
+  longint      rise_edge = -1;
+  longint      zero_applied_core = -1;
+  longint      rise_count = 0;
+  string       sweep_outcome = "";
 
   always @(negedge clk_ref) begin
     if (monitor_on && rst_n) begin
@@ -347,11 +365,41 @@ module grafton_csync_tb;
     end
   end
 
+  // A chirp whose event the core takes after the rise, while chirp control
+  // still applies older words, finds no replica set
+  function automatic void classify_refusal(input int index);
+    longint event_edge;
+    event_edge = chirps[index].ref_core_cycle + EVENT_DELAY;
+    if (event_edge >= rise_edge + RISE_SLACK) begin
+      chirps[index].refused = 1'b1;
+    end else if (event_edge >= rise_edge - RISE_SLACK) begin
+      chirps[index].refused_maybe = 1'b1;
+    end
+  endfunction
+
+  // Called from the bus when a CTRL write makes the core see an enable rise
+  function automatic void enable_rise_seen(input longint rise);
+    rise_edge = rise;
+    rise_edges.push_back(rise);
+    zero_due = 1'b1;
+    rise_count = rise_count + 1;
+    for (int index = chirps.size() - 1; index >= 0; index--) begin
+      if (chirps[index].ref_core_cycle + EVENT_DELAY < rise_edge - RISE_SLACK) begin
+        break;
+      end
+      classify_refusal(index);
+    end
+  endfunction
+
   function automatic void chirp_seen();
     chirp_t record;
     longint interval;
+    longint since_rise;
     bit     same;
     bit     new_words;
+    bit     zero_words;
+    bit     zero_now;
+    string  refusal;
 
     record.core_cycle = core_cycle;
     record.ref_cycle = ref_cycle;
@@ -362,34 +410,39 @@ module grafton_csync_tb;
     record.frequency = chirp_freq;
     record.phase = chirp_phase;
     record.matched = 1'b0;
+    record.refused = 1'b0;
+    record.refused_maybe = 1'b0;
 
     same = chirp_fine === applied_fine && chirp_freq === applied_frequency && chirp_phase === applied_phase;
     new_words = chirp_fine === pending_fine && chirp_freq === pending_frequency && chirp_phase === pending_phase;
+    zero_words = chirp_fine === 8'h00 && chirp_freq === 32'h0 && chirp_phase === 16'h0;
+    since_rise = ref_edge_core - rise_edge;
+    zero_now = 1'b0;
     if (first_chirp_pending) begin
       interval = ref_cycle - reset_release_ref;
       if (interval < CHIRP_REF_CYCLES || interval > CHIRP_REF_CYCLES + 4) begin
         fail($sformatf("first chirp_start %0d clk_ref cycles after reset release", interval));
       end
-      if (chirp_fine !== 8'h00 || chirp_freq !== 32'h0 || chirp_phase !== 16'h0) begin
+      if (!zero_words) begin
         fail("chirp outputs not zero at the first chirp after reset");
       end
+      zero_now = zero_due && since_rise >= ZERO_APPLIED;
       first_chirp_pending = 1'b0;
     end else begin
       interval = ref_cycle - chirps[chirps.size() - 1].ref_cycle;
-      if (words_unknown) begin
-        note($sformatf("chirp %0d: words not known to the testbench, interval %0d", chirp_count, interval));
-      end else if (words_old_or_new) begin
-        if (same && interval == CHIRP_REF_CYCLES) begin
-          sweep_outcome = "old words";
-        end else if (words_pending && new_words && interval == CHIRP_REF_CYCLES + longint'($signed(pending_step))) begin
-          sweep_outcome = "new words";
-        end else if (!same && lost_words_fit(interval)) begin
-          sweep_outcome = "words of the lost result";
-        end else begin
-          sweep_outcome = "neither";
-          fail($sformatf("chirp %0d after a reset holds neither the old nor the new words (interval %0d)",
-                         chirp_count, interval));
+      if (zero_due && (since_rise >= ZERO_APPLIED
+                       || (since_rise > ZERO_KEPT && zero_words && interval == CHIRP_REF_CYCLES))) begin
+        zero_now = 1'b1;
+        if (!zero_words) begin
+          fail($sformatf("chirp %0d, %0d core cycles after the enable rise, carries fine %h freq %h phase %h where the zero words posted for that rise were due (chirp control kept its last words)",
+                         chirp_count, since_rise, chirp_fine, chirp_freq, chirp_phase));
         end
+        if (interval != CHIRP_REF_CYCLES) begin
+          fail($sformatf("chirp %0d applies the zero words after an interval of %0d clk_ref cycles", chirp_count,
+                         interval));
+        end
+      end else if (words_unknown) begin
+        note($sformatf("chirp %0d: words not known to the testbench, interval %0d", chirp_count, interval));
       end else if (words_pending) begin
         if (!new_words) begin
           fail($sformatf("chirp %0d applied fine %h freq %h phase %h, expected %h %h %h", chirp_count,
@@ -410,36 +463,39 @@ module grafton_csync_tb;
         end
       end
     end
-    // The NCO takes words posted since the tracker's last restart, on the
-    // chirp that applies them; a restart returns it to the zero words.
-    if (!same) begin
-      if (words_pending && new_words) begin
-        applied_epoch = pending_epoch;
-      end else if (words_unknown && !words_old_or_new) begin
-        applied_epoch = epoch_of_cycle(core_cycle);
-      end else begin
-        applied_epoch = -2;
+
+    // The replica is always that of the chirp's own words
+    record.replica_known = 1'b1;
+    record.replica_fine = chirp_fine;
+    record.replica_frequency = chirp_freq;
+    record.replica_phase = chirp_phase;
+    chirps.push_back(record);
+
+    // Zero words equal to the words they replace leave the refusal open
+    if (zero_now) begin
+      if (since_rise < ZERO_APPLIED && same) begin
+        chirps[chirps.size() - 1].refused_maybe = 1'b1;
       end
-    end
-    record.replica_known = !(words_unknown && words_old_or_new);
-    if (applied_epoch == epoch_of_cycle(core_cycle)) begin
-      record.replica_fine = chirp_fine;
-      record.replica_frequency = chirp_freq;
-      record.replica_phase = chirp_phase;
-    end else begin
-      record.replica_fine = '0;
-      record.replica_frequency = '0;
-      record.replica_phase = '0;
+      zero_due = 1'b0;
+      zero_applied_core = ref_edge_core;
+      sweep_outcome = "zero words";
+    end else if (zero_due) begin
+      classify_refusal(chirps.size() - 1);
     end
 
     words_pending = 1'b0;
     words_unknown = 1'b0;
-    words_old_or_new = 1'b0;
     applied_fine = chirp_fine;
     applied_frequency = chirp_freq;
     applied_phase = chirp_phase;
-    chirps.push_back(record);
-    note($sformatf("chirp %0d starts at core cycle %0d, stream position %0d", chirp_count, core_cycle, presented));
+    refusal = "";
+    if (chirps[chirps.size() - 1].refused) begin
+      refusal = ", refused";
+    end else if (chirps[chirps.size() - 1].refused_maybe) begin
+      refusal = ", may be refused";
+    end
+    note($sformatf("chirp %0d starts at core cycle %0d, stream position %0d%s", chirp_count, core_cycle, presented,
+                   refusal));
     chirp_count = chirp_count + 1;
   endfunction
 
@@ -528,6 +584,7 @@ module grafton_csync_tb;
     logic [2:0]  size;
     logic [31:0] rdata;
     logic        error;
+    longint      end_core;
   } transfer_t;
 
   localparam int TRANSFER_LIMIT = 64;
@@ -583,6 +640,21 @@ module grafton_csync_tb;
     end
   endtask
 
+  // CTRL as written, and the core reset and enable rise each write causes.
+  // A core reset clears the missed count.
+  logic [2:0] control_value = '0;
+  longint     count_resets[$];
+
+  function automatic void control_written(input logic [31:0] data, input longint end_core);
+    if (data[2] && !control_value[2]) begin
+      count_resets.push_back(end_core);
+    end
+    if (data[0] && !data[2] && (control_value[2] || !control_value[0])) begin
+      enable_rise_seen(end_core + (control_value[2] ? RESET_RISE_DELAY : ENABLE_RISE_DELAY));
+    end
+    control_value = data[2:0];
+  endfunction
+
   // Runs transfers[0:transfer_count-1] back to back; the master keeps the
   // next address phase on the bus through the first cycle of an ERROR.
   task automatic bus_run();
@@ -622,6 +694,10 @@ module grafton_csync_tb;
       if (data_index >= 0) begin
         transfers[data_index].rdata = read_value;
         transfers[data_index].error = response;
+        transfers[data_index].end_core = hclk_edge_core[hclk_cycle % 8];
+        if (!response && transfers[data_index].write && transfers[data_index].address[11:2] == REG_CTRL[11:2]) begin
+          control_written(transfers[data_index].wdata, transfers[data_index].end_core);
+        end
         if (response && !error_wait) begin
           fail($sformatf("one-cycle ERROR on %h", transfers[data_index].address));
         end
@@ -645,7 +721,7 @@ module grafton_csync_tb;
   function automatic void queue_transfer(input bit write, input logic [11:0] address,
                                          input logic [31:0] wdata, input logic [2:0] size);
     transfers[transfer_count] = '{write: write, address: address, wdata: wdata, size: size,
-                                  rdata: 32'h0, error: 1'b0};
+                                  rdata: 32'h0, error: 1'b0, end_core: 0};
     transfer_count = transfer_count + 1;
   endfunction
 
@@ -820,8 +896,10 @@ module grafton_csync_tb;
     applied_phase = '0;
     words_pending = 1'b0;
     words_unknown = 1'b0;
-    words_old_or_new = 1'b0;
-    applied_epoch = -1;
+    zero_due = 1'b0;
+    rise_edge = -1;
+    control_value = '0;
+    count_resets.push_back(core_cycle);
     enabled = 1'b0;
   endtask
 
@@ -1086,19 +1164,6 @@ module grafton_csync_tb;
     return 0;
   endfunction
 
-  // Segment of the tracker's last restart at or before a core cycle
-  function automatic int epoch_of_cycle(input longint cycle);
-    int index;
-    if (segments.size() == 0) begin
-      return 0;
-    end
-    index = segment_of(cycle);
-    while (index > 0 && !segments[index].restart) begin
-      index--;
-    end
-    return index;
-  endfunction
-
   // Range of offsets a segment allows, chained back to the last one learnt
   function automatic void segment_range(input int index, output longint low, output longint high);
     int base;
@@ -1359,6 +1424,7 @@ module grafton_csync_tb;
     tracker_update_t update;
     channel_result_t chosen;
     logic [8:0]      step;
+    longint          post_latest;
 
     if (!tracker_config.enable) begin
       if (result.timing != 24'h0 || result.step != 9'h0 || result.fine != 8'h0 || result.frequency != 32'h0
@@ -1389,7 +1455,16 @@ module grafton_csync_tb;
     tracker_state.timing = result.timing;
     tracker_state.phase = result.phase;
 
-    // The words reach chirp control with the result
+    // The words reach chirp control with the result. Words posted before the
+    // zero words of an enable rise are pending only until those apply, and
+    // words posted after them replace them.
+    post_latest = result.post_known ? result.post_high : result.arrival_cycle;
+    if (rise_edge >= 0 && post_latest < rise_edge + ZERO_POST_DELAY && !zero_due && zero_applied_core > rise_edge) begin
+      return;
+    end
+    if (zero_due && result.post_known && result.post_low > rise_edge + ZERO_POST_DELAY + RISE_SLACK) begin
+      zero_due = 1'b0;
+    end
     step = result.step;
     words_pending = 1'b1;
     pending_step = step;
@@ -1476,7 +1551,6 @@ module grafton_csync_tb;
   // cycle that ends eleven edges after its pop (sample register, replica 3,
   // mixer 2, decimator 4, capture register), and the latency runs from that
   // cycle to the first cycle in which the request is high.
-  localparam int EVENT_DELAY     = 4;
   localparam int SAMPLE_TO_WRITE = 11;
 
   function automatic void check_sample_timing(input result_t result, input int chirp_index, input longint position);
@@ -1517,6 +1591,101 @@ module grafton_csync_tb;
     end
   endfunction
 
+  // Result of each chirp, as an index into results
+  int    result_index[int];
+
+  // Context added to the Doppler and missed-count messages by a test
+  int    doppler_chirp = -1;
+  string doppler_context = "";
+  int    missed_chirp = -1;
+  string missed_context = "";
+
+  // Core cycles at which a run began (pm_stop_ack fell). A chirp whose event
+  // comes within 15 cycles of that may take 15 cycles for its first sample.
+  localparam int LATE_LIMIT   = 9;
+  localparam int RESUME_LIMIT = 15;
+  longint run_begins[$];
+
+  function automatic int offset_limit(input int chirp_index);
+    longint event_edge;
+    if (chirp_index < 0) begin
+      return LATE_LIMIT;
+    end
+    event_edge = chirps[chirp_index].ref_core_cycle + EVENT_DELAY;
+    foreach (run_begins[index]) begin
+      if (event_edge >= run_begins[index] - RISE_SLACK && event_edge <= run_begins[index] + RESUME_LIMIT + RISE_SLACK) begin
+        return RESUME_LIMIT;
+      end
+    end
+    return LATE_LIMIT;
+  endfunction
+
+  // Enable rise that refused a chirp, for the message
+  longint rise_edges[$];
+
+  function automatic longint refusal_rise(input int chirp_index);
+    longint found;
+    found = 0;
+    foreach (rise_edges[index]) begin
+      if (rise_edges[index] <= chirps[chirp_index].ref_core_cycle + EVENT_DELAY + RISE_SLACK) begin
+        found = rise_edges[index];
+      end
+    end
+    return found;
+  endfunction
+
+  // With F_START away from zero the tone phases no longer place a result.
+  // Within the offsets its segment allows, the chirp and first sample are
+  // those whose chain gives the result exactly; failing that, the first
+  // chirp that fits the offsets is taken, so that its checks report.
+  function automatic void locate_by_chain(input result_t result, output int chirp_index, output longint position);
+    longint    low;
+    longint    high;
+    longint    offset;
+    int        segment;
+    int        fitting;
+    estimate_t expected [2];
+    chirp_index = -1;
+    fitting = -1;
+    position = longint'(result.sample_index);
+    for (int index = 0; index < chirps.size() && chirp_index < 0; index++) begin
+      if (chirps[index].matched) begin
+        continue;
+      end
+      segment_range(segment_of(chirps[index].core_cycle), low, high);
+      for (longint candidate = chirps[index].position - 6; candidate <= chirps[index].position + 2; candidate++) begin
+        offset = candidate - longint'(result.sample_index);
+        if (offset < low || offset > high) begin
+          continue;
+        end
+        if (fitting < 0) begin
+          fitting = index;
+          position = candidate;
+        end
+        chain_estimates(candidate, int'(result.offset), chirps[index].phase, chirps[index].frequency,
+                        chirps[index].fine, expected);
+        if (same_estimate(result.channel0, expected[0]) && same_estimate(result.channel1, expected[1])) begin
+          chirp_index = index;
+          position = candidate;
+          break;
+        end
+      end
+    end
+    if (chirp_index < 0) begin
+      chirp_index = fitting;
+    end
+    if (chirp_index < 0) begin
+      fail($sformatf("no chirp fits sample %0d within its segment's offsets", result.sample_index));
+      return;
+    end
+    segment = segment_of(chirps[chirp_index].core_cycle);
+    if (!segments[segment].learned) begin
+      segments[segment].learned = 1'b1;
+      segments[segment].offset = position - longint'(result.sample_index);
+      note($sformatf("segment %0d: stream offset %0d from the chain", segment, segments[segment].offset));
+    end
+  endfunction
+
   function automatic void check_result(input result_t result);
     longint      position;
     int          chirp_index;
@@ -1526,6 +1695,9 @@ module grafton_csync_tb;
     int          segment;
     longint      post_cycle;
     int          misses;
+    int          optional;
+    logic [15:0] base_missed;
+    longint      base_cycle;
 
     note($sformatf("result seq %0d missed %0d latency %0d d %0d sample %0d dropped %0d overrun %0d ch0 %0d %0d %0d %h %h ch1 %0d %0d %0d %h %h",
                    result.sequence_number, result.missed, result.latency, result.offset, result.sample_index,
@@ -1542,6 +1714,8 @@ module grafton_csync_tb;
       if (chirp_index >= 0 && segment_of(chirps[chirp_index].core_cycle) != 0) begin
         fail("first result comes after a stop or reset");
       end
+    end else if (static_values[2] != 32'h0) begin
+      locate_by_chain(result, chirp_index, position);
     end else begin
       locate_tone(result, chirp_index, position);
     end
@@ -1603,8 +1777,8 @@ module grafton_csync_tb;
     if (longint'(result.latency) > figure_update_cycles) begin
       figure_update_cycles = longint'(result.latency);
     end
-    if (result.offset > 4'd9) begin
-      fail($sformatf("offset d %0d above 9", result.offset));
+    if (result.offset > 4'(offset_limit(chirp_index))) begin
+      fail($sformatf("offset d %0d above %0d", result.offset, offset_limit(chirp_index)));
     end
 
     // Fixed-length pipeline, so only synchronizer jitter moves the latency
@@ -1621,8 +1795,9 @@ module grafton_csync_tb;
     end else if (sequence_follows) begin
       if (result.channel0.doppler != 16'(result.channel0.phase - previous_phase0)
           || result.channel1.doppler != 16'(result.channel1.phase - previous_phase1)) begin
-        fail($sformatf("doppler %h %h, expected %h %h", result.channel0.doppler, result.channel1.doppler,
-                       16'(result.channel0.phase - previous_phase0), 16'(result.channel1.phase - previous_phase1)));
+        fail($sformatf("doppler %h %h, expected %h %h%s", result.channel0.doppler, result.channel1.doppler,
+                       16'(result.channel0.phase - previous_phase0), 16'(result.channel1.phase - previous_phase1),
+                       chirp_index >= 0 && chirp_index == doppler_chirp ? doppler_context : ""));
       end
     end
 
@@ -1634,7 +1809,12 @@ module grafton_csync_tb;
       if (chirps[chirp_index].matched) begin
         fail($sformatf("second result for chirp %0d", chirp_index));
       end
+      if (chirps[chirp_index].refused) begin
+        fail($sformatf("chirp %0d was captured although its event came %0d core cycles after the enable rise, before the zero words reached chirp control (estimated with a stale replica set)",
+                       chirp_index, chirps[chirp_index].ref_core_cycle + EVENT_DELAY - refusal_rise(chirp_index)));
+      end
       chirps[chirp_index].matched = 1'b1;
+      result_index[chirp_index] = results.size() - 1;
       nco_phase = chirps[chirp_index].phase;
       last_result_chirp = chirp_index;
       post_cycle = chirps[chirp_index].core_cycle + longint'(real'(4 * window_offset + 2048) * adc_period / core_period)
@@ -1652,18 +1832,42 @@ module grafton_csync_tb;
                      result.latency, chirp_index, post_cycle, result.arrival_cycle));
     end
 
-    // Missed chirps counted between the two posts
+    // Missed chirps counted between the two posts. A core reset between
+    // them clears the count, and a chirp that may have been refused counts
+    // at most once if it gave no result.
+    base_missed = previous_missed;
+    base_cycle = previous_post_cycle;
+    foreach (count_resets[index]) begin
+      if (count_resets[index] >= previous_post_cycle && count_resets[index] < post_cycle) begin
+        base_missed = '0;
+        base_cycle = count_resets[index];
+      end
+    end
     misses = 0;
+    optional = 0;
     foreach (miss_cycles[index]) begin
-      if (miss_cycles[index] >= previous_post_cycle && miss_cycles[index] < post_cycle) begin
+      if (miss_cycles[index] >= base_cycle && miss_cycles[index] < post_cycle) begin
         misses = misses + 1;
       end
     end
-    if (!misses_by_account && !segment_first && post_cycle > 0 && result.missed != previous_missed + 16'(misses)) begin
-      fail($sformatf("missed count %0d, expected %0d", result.missed, previous_missed + 16'(misses)));
+    foreach (chirps[index]) begin
+      if (chirps[index].ref_core_cycle + EVENT_DELAY >= base_cycle
+          && chirps[index].ref_core_cycle + EVENT_DELAY < post_cycle && index != chirp_index) begin
+        if (chirps[index].refused) begin
+          misses = misses + 1;
+        end else if (chirps[index].refused_maybe && !chirps[index].matched) begin
+          optional = optional + 1;
+        end
+      end
     end
-    if (result.missed < previous_missed && !segment_first) begin
-      fail($sformatf("missed count fell from %0d to %0d", previous_missed, result.missed));
+    if (!misses_by_account && post_cycle > 0
+        && (result.missed < base_missed + 16'(misses) || result.missed > base_missed + 16'(misses + optional))) begin
+      fail($sformatf("missed count %0d, expected %0d%s%s", result.missed, base_missed + 16'(misses),
+                     optional > 0 ? $sformatf(" to %0d", base_missed + 16'(misses + optional)) : "",
+                     chirp_index >= 0 && chirp_index == missed_chirp ? missed_context : ""));
+    end
+    if (result.missed < base_missed) begin
+      fail($sformatf("missed count fell from %0d to %0d", base_missed, result.missed));
     end
 
     // Estimates
@@ -1673,7 +1877,9 @@ module grafton_csync_tb;
       if (tone_known) begin
         continuity_results = continuity_results + 1;
       end
-      check_tone(result, position, nco_phase);
+      if (static_values[2] == 32'h0) begin
+        check_tone(result, position, nco_phase);
+      end
       check_chain(result, position, chirp_index);
       if (result_slipped) begin
         slipped_results = slipped_results + 1;
@@ -1683,9 +1889,6 @@ module grafton_csync_tb;
       first_position[chirp_index] = position;
     end
     check_tracker(result, sequence_follows || segment_first);
-    if (tracker_config.enable) begin
-      pending_epoch = chirp_index >= 0 ? epoch_of_cycle(chirps[chirp_index].core_cycle) : -2;
-    end
 
     if (overrun_grew) begin
       words_unknown = 1'b1;
@@ -1708,8 +1911,11 @@ module grafton_csync_tb;
   longint irq_post_high = 0;
   bit     irq_fresh = 1'b0;
 
+  int     irq_rise_count = 0;
+
   always @(negedge hclk) begin
     if (irq && !irq_seen) begin
+      irq_rise_count = irq_rise_count + 1;
       last_irq_cycle = core_cycle;
       irq_post_low = hclk_edge_core[(hclk_cycle + 4) % 8];
       irq_post_high = hclk_edge_core[(hclk_cycle + 5) % 8];
@@ -1830,6 +2036,7 @@ module grafton_csync_tb;
     end
     restart_cycle = core_cycle;
     core_stop_count = core_stop_count + 1;
+    run_begins.push_back(restart_cycle);
   endtask
 
   // pm_stop_ack only moves on the handshake, behind a two-flop synchronizer
@@ -1844,6 +2051,25 @@ module grafton_csync_tb;
   // --------------------------------------------------------------------------
   // Shared steps
   // --------------------------------------------------------------------------
+
+  // Time of a core edge, counted as core_cycle counts them. Valid between
+  // edges, once the last edge's count has settled.
+  function automatic real core_edge_time(input longint edge_number);
+    return core_edge_ns + real'(edge_number - core_cycle) * core_period;
+  endfunction
+
+  // Core edges before a time, as ref_edge_core counts them for a clk_ref edge
+  function automatic longint core_edges_before(input real time_ns);
+    return core_cycle + longint'($floor((time_ns - core_edge_ns - 0.01) / core_period));
+  endfunction
+
+  // clk_ref edge of the next chirp_start, from the last one and the step of
+  // the words chirp control holds
+  function automatic real next_chirp_ns();
+    int step;
+    step = words_pending && !zero_due ? int'($signed(pending_step)) : 0;
+    return chirp_start_ns + real'(CHIRP_REF_CYCLES + step) * ref_period;
+  endfunction
 
   // Expected chirp start, from the last one seen
   function automatic longint next_chirp_cycle(input int ahead);
@@ -2139,6 +2365,7 @@ module grafton_csync_tb;
         break;
       end
     end
+    stop_series();
     note($sformatf("clock stops: clk_adc %0d, hclk %0d, clk_core %0d", adc_stop_count, hclk_stop_count,
                    core_stop_count));
     if (adc_stop_count < 10 || hclk_stop_count < 10 || core_stop_count < 2) begin
@@ -2153,6 +2380,202 @@ module grafton_csync_tb;
     final_checks();
     note($sformatf("samples lost or repeated: %0d in %0d results", slipped_results, continuity_results));
     note($sformatf("registers changed: %0d of %0d read back at the end", readback_changed, readback_count));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Stops at a window's end, in a frame's processing and before a chirp
+  // --------------------------------------------------------------------------
+
+  // First sample of a chirp: the first popped after the cycle of its event
+  function automatic longint first_sample(input int chirp_index);
+    for (longint position = chirps[chirp_index].position - 8; position <= chirps[chirp_index].position + 4; position++) begin
+      if (pop_edge.exists(position) && pop_edge[position] > chirps[chirp_index].ref_core_cycle + EVENT_DELAY) begin
+        return position;
+      end
+    end
+    return -1;
+  endfunction
+
+  // pm_stop_req rises in the middle of the core cycle after edge_number, so
+  // the core-running level is low from the cycle that ends at edge_number + 4
+  task automatic request_stop_after(input longint edge_number);
+    wait_until_core(edge_number - 4);
+    @(posedge clk_core);
+    #1;
+    #(core_edge_time(edge_number) + core_period / 2.0 - $realtime);
+    pm_stop_req = 1'b1;
+    request_phase("rises");
+    request_position = presented;
+    stop_position = presented;
+    stop_request_cycle = core_cycle;
+  endtask
+
+  // Waits for pm_stop_ack; a chirp that starts meanwhile is counted missed
+  task automatic wait_stop_ack(output longint drain);
+    longint deadline;
+    int     seen;
+    seen = chirps.size();
+    deadline = core_cycle + 12000;
+    while (pm_stop_ack !== 1'b1 && core_cycle < deadline) begin
+      @(posedge clk_core);
+      if (chirps.size() > seen) begin
+        expect_miss(chirps[seen].ref_core_cycle + EVENT_DELAY);
+        seen = seen + 1;
+      end
+    end
+    #1;
+    acknowledge_edge = adc_cycle;
+    drain = core_cycle - 1 - stop_request_cycle;
+    if (pm_stop_ack !== 1'b1) begin
+      fail("pm_stop_ack not raised within 12000 core cycles");
+    end
+  endtask
+
+  // The request makes the core-running level fall in the cycle in which the
+  // frame buffer stores the last sample of the chirp's window, one cycle
+  // before that sample's port-0 write. The frame is processed, and only the
+  // chirp that starts during the drain is missed.
+  task automatic stop_at_window_end(input int chirp_index);
+    longint first;
+    longint last;
+    longint write_end;
+    longint drain;
+
+    first = first_sample(chirp_index);
+    if (first < 0) begin
+      fail($sformatf("first sample of chirp %0d not known", chirp_index));
+      return;
+    end
+    last = first + 4 * window_offset + 4 * WINDOW_LENGTH - 1;
+    while (!pop_edge.exists(last)) begin
+      @(posedge clk_adc);
+    end
+    write_end = pop_edge[last] + SAMPLE_TO_WRITE;
+    missed_chirp = chirp_index;
+    missed_context = " (the window completed as the core stopped: its chirp counted missed as well as estimated)";
+    request_stop_after(write_end - 5);
+    note($sformatf("core stop as the last sample of chirp %0d is stored, in core cycle %0d", chirp_index,
+                   write_end - 1));
+    wait_stop_ack(drain);
+    note($sformatf("drain at window completion: pm_stop_ack %0d core cycles after the request", drain));
+    result_before_restart(chirp_index);
+  endtask
+
+  // A frame is in processing and its result is due within 4,800 cycles when
+  // the stop is requested. The window open then is abandoned.
+  task automatic stop_during_post(input int chirp_index);
+    longint due;
+    longint drain;
+
+    due = chirps[chirp_index].core_cycle + longint'(real'(4 * window_offset + 2048) * adc_period / core_period)
+          + longint'(previous_latency);
+    request_stop_after(due - longint'(random_range(1, 4800)));
+    note($sformatf("core stop %0d core cycles before the result of chirp %0d is due", due - stop_request_cycle,
+                   chirp_index));
+    if (chirps.size() - 1 > chirp_index) begin
+      expect_miss(stop_request_cycle + 1);
+    end
+    wait_stop_ack(drain);
+    note($sformatf("drain in processing: pm_stop_ack %0d core cycles after the request", drain));
+    result_before_restart(chirp_index);
+  endtask
+
+  // A stop drains the result post, so the result reaches the registers a
+  // few cycles after pm_stop_ack, while the core is still stopped
+  localparam int RESULT_AFTER_ACK = 20;
+
+  task automatic result_before_restart(input int chirp_index);
+    longint ack_cycle;
+    ack_cycle = core_cycle - 1;
+    wait_core(RESULT_AFTER_ACK + 40);
+    if (last_irq_cycle < stop_request_cycle || last_irq_cycle > ack_cycle + RESULT_AFTER_ACK) begin
+      fail($sformatf("result of chirp %0d not in the registers %0d core cycles after pm_stop_ack (the stop did not drain the result post)",
+                     chirp_index, RESULT_AFTER_ACK + 40));
+    end else begin
+      note($sformatf("result of chirp %0d raised irq %0d core cycles after pm_stop_ack", chirp_index,
+                     last_irq_cycle - ack_cycle));
+    end
+    while (!chirps[chirp_index].matched && core_cycle < ack_cycle + 400) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  // pm_stop_req falls so that pm_stop_ack falls at the core edge that is
+  // edges_before edges ahead of the clk_ref edge raising the next chirp_start
+  real resume_delta [int];
+
+  task automatic release_before_chirp(input int edges_before, output int subject);
+    real    chirp_ns;
+    real    acknowledge_ns;
+    longint acknowledge_fall;
+
+    chirp_ns = next_chirp_ns();
+    #(chirp_ns - 600.0 - $realtime);
+    @(posedge clk_core);
+    #1;
+    acknowledge_fall = core_edges_before(chirp_ns) - longint'(edges_before - 1);
+    #(core_edge_time(acknowledge_fall - 3) + core_period / 2.0 - $realtime);
+    pm_stop_req = 1'b0;
+    request_phase("falls");
+    release_edge = adc_cycle;
+    wait (pm_stop_ack === 1'b0);
+    acknowledge_ns = $realtime;
+    mark_boundary(1'b0, 1'b0, presented - stop_position, 4, 12);
+    restart_cycle = core_cycle;
+    run_begins.push_back(acknowledge_fall);
+    core_stop_count = core_stop_count + 1;
+    subject = int'(chirp_count);
+    wait_chirps(chirp_count + 1);
+    resume_delta[subject] = (chirp_start_ns - acknowledge_ns) / core_period;
+    note($sformatf("pm_stop_ack fell %0.2f core cycles before the clk_ref edge of chirp %0d", resume_delta[subject],
+                   subject));
+  endtask
+
+  // A chirp starting just after the restart takes up to 15 cycles for its
+  // first sample, and must give a result with that exact offset
+  task automatic check_resumed_chirp(input int subject);
+    longint deadline;
+    deadline = chirps[subject].core_cycle + window_cycles() + LATENCY_LIMIT + 400;
+    while (!chirps[subject].matched && core_cycle < deadline) begin
+      @(posedge clk_core);
+    end
+    if (!chirps[subject].matched) begin
+      fail($sformatf("chirp %0d, whose chirp_start came %0.2f core cycles after pm_stop_ack fell, gave no result (its first sample came late after the restart)",
+                     subject, resume_delta[subject]));
+    end else begin
+      note($sformatf("chirp %0d, %0.2f core cycles after the restart: first sample offset d %0d", subject,
+                     resume_delta[subject], results[result_index[subject]].offset));
+    end
+  endtask
+
+  task automatic stop_series();
+    int frame_chirp;
+    int subject_first;
+    int subject_second;
+
+    while (hclk_stop_count < 13) begin
+      wait_core(200);
+    end
+
+    // The first-sample model must place the last chirp with a result
+    if (last_result_chirp >= 0 && first_sample(int'(last_result_chirp)) != first_position[int'(last_result_chirp)]) begin
+      fail($sformatf("first sample of chirp %0d placed at %0d, its result gives %0d", last_result_chirp,
+                     first_sample(int'(last_result_chirp)), first_position[int'(last_result_chirp)]));
+    end
+    frame_chirp = chirps.size() - 1;
+    if (core_cycle > chirps[frame_chirp].core_cycle + window_cycles() - 300) begin
+      frame_chirp = frame_chirp + 1;
+      wait_chirps(frame_chirp + 1);
+      wait_core(40);
+    end
+
+    stop_at_window_end(frame_chirp);
+    release_before_chirp(1, subject_first);
+    wait_core(window_cycles());
+    stop_during_post(subject_first);
+    release_before_chirp(2, subject_second);
+    check_resumed_chirp(subject_first);
+    check_resumed_chirp(subject_second);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2372,10 +2795,18 @@ module grafton_csync_tb;
     results_on = 1'b1;
   endtask
 
-  // Receive reset in the window of chirp 1, core reset in the window of
-  // chirp 3, power-on reset in the window of chirp 5; each chirp after them
-  // must give correct estimates, and the chirp timer restarts with rst_n
+  // Receive reset in the window of chirp 1; a core reset released just
+  // before chirp 4, which is refused; ENABLE dropped while the frame of
+  // chirp 6 is in the transform and raised just before chirp 8, which is
+  // refused, with a new F_START; a power-on reset after the result of
+  // chirp 9. Each chirp after them must give correct estimates, the first
+  // after each restart with the zero words, and the chirp timer restarts
+  // with rst_n.
+  localparam logic [31:0] RESTART_F_START = 32'h0100_0000;
+
   task automatic test_resets();
+    int refused;
+
     allow_dropped = 1'b1;
     tone_start(1'b1);
 
@@ -2388,12 +2819,13 @@ module grafton_csync_tb;
 
     wait_chirps(4);
     wait_results(2, 20000);
-    wait_core(longint'(random_range(50, 1000)));
-    note("core reset");
-    core_reset(4);
+    core_reset_before_chirp(refused);
+    first_estimate_after_restart(refused + 1, "core reset");
 
-    wait_chirps(6);
-    wait_results(3, 20000);
+    disable_during_transform();
+    enable_before_chirp(RESTART_F_START, refused);
+    first_estimate_after_restart(refused + 1, "enable rise");
+
     wait_core(longint'(random_range(50, 600)));
     note("power-on reset");
     power_reset_mid_traffic(real'(random_range(20, 200)));
@@ -2401,6 +2833,173 @@ module grafton_csync_tb;
     enable_core();
     wait_chirps(chirp_count + 1);
     final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Restarts next to a chirp start
+  // --------------------------------------------------------------------------
+
+  // Writes CTRL so that the data phase ends in the middle of the core cycle
+  // that puts the core's enable rise lead core cycles before the event of
+  // the chirp starting at chirp_ns
+  task automatic control_write_before_chirp(input logic [31:0] data, input real chirp_ns, input int lead,
+                                            input int rise_delay);
+    longint chirp_edges;
+    longint write_edge;
+    bus_acquire();
+    @(posedge clk_core);
+    #1;
+    chirp_edges = core_edges_before(chirp_ns);
+    write_edge = chirp_edges + EVENT_DELAY - lead - rise_delay;
+    align_write_end(core_edge_time(write_edge) + core_period / 2.0);
+    transfer_count = 0;
+    queue_transfer(1'b1, REG_CTRL, data, 3'd2);
+    queue_transfer(1'b0, REG_STATUS, 32'h0, 3'd2);
+    bus_run();
+    bus_release();
+    if (transfers[0].error) begin
+      fail("CTRL write before a chirp start got ERROR");
+    end
+  endtask
+
+  // The chirp starting next must be refused, and counted missed
+  task automatic expect_refused(output int chirp_index, input string event_name);
+    chirp_index = int'(chirp_count);
+    wait_chirps(chirp_count + 1);
+    if (!chirps[chirp_index].refused) begin
+      fail($sformatf("chirp %0d came %0d core cycles after the %s: the test missed its timing", chirp_index,
+                     chirps[chirp_index].ref_core_cycle + EVENT_DELAY - rise_edge, event_name));
+    end else begin
+      note($sformatf("chirp %0d: event %0d core cycles after the %s, refused", chirp_index,
+                     chirps[chirp_index].ref_core_cycle + EVENT_DELAY - rise_edge, event_name));
+    end
+  endtask
+
+  // Core reset held 15 us and released so that the core's enable rise comes
+  // 4 to 30 core cycles before the next chirp's event. That chirp carries
+  // words of no replica set, so it is refused and counted missed; the next
+  // is captured with the zero words.
+  task automatic core_reset_before_chirp(output int refused);
+    real chirp_ns;
+    int  lead;
+
+    lead = random_range(4, 30);
+    chirp_ns = next_chirp_ns();
+    #(chirp_ns - 16000.0 - $realtime);
+    note($sformatf("core reset held 15 us, its enable rise %0d core cycles before a chirp event", lead));
+    bus_acquire();
+    transfer_count = 0;
+    queue_transfer(1'b1, REG_CTRL, CTRL_ENABLE | CTRL_CORE_RESET, 3'd2);
+    bus_run();
+    bus_release();
+    #(chirp_ns - 800.0 - $realtime);
+    control_write_before_chirp(CTRL_ENABLE, chirp_ns, lead, RESET_RISE_DELAY);
+    mark_boundary(1'b1, 1'b1, presented, 8, 12);
+    expect_refused(refused, "core reset release");
+  endtask
+
+  // The first chirp captured after a restart carries the zero words, and its
+  // estimates are those of their replica
+  task automatic first_estimate_after_restart(input int chirp_index, input string event_name);
+    longint    deadline;
+    estimate_t expected [2];
+    result_t   result;
+
+    wait_chirps(chirp_index + 1);
+    deadline = chirps[chirp_index].core_cycle + window_cycles() + LATENCY_LIMIT + 400;
+    while (!chirps[chirp_index].matched && core_cycle < deadline) begin
+      @(posedge clk_core);
+    end
+    while (bus_busy) begin
+      #10;
+    end
+    if (chirps[chirp_index].fine != 8'h0 || chirps[chirp_index].frequency != 32'h0
+        || chirps[chirp_index].phase != 16'h0) begin
+      fail($sformatf("first chirp after the %s (chirp %0d) carries fine %h freq %h phase %h, but the NCO restarts with the zero-word replica",
+                     event_name, chirp_index, chirps[chirp_index].fine, chirps[chirp_index].frequency,
+                     chirps[chirp_index].phase));
+    end
+    if (!chirps[chirp_index].matched) begin
+      fail($sformatf("no result for chirp %0d, the first after the %s", chirp_index, event_name));
+      return;
+    end
+    result = results[result_index[chirp_index]];
+    chain_estimates(first_position[chirp_index], int'(result.offset), chirps[chirp_index].phase,
+                    chirps[chirp_index].frequency, chirps[chirp_index].fine, expected);
+    if (!same_estimate(result.channel0, expected[0]) || !same_estimate(result.channel1, expected[1])) begin
+      fail($sformatf("first estimate after the %s (chirp %0d): got %s, expected %s for the replica of the chirp's words",
+                     event_name, chirp_index,
+                     estimate_text(result.channel0.bin, result.channel0.fraction, result.channel0.magnitude,
+                                   result.channel0.phase),
+                     estimate_text(expected[0].bin, expected[0].fraction, expected[0].magnitude, expected[0].phase)));
+    end else begin
+      note($sformatf("first estimate after the %s (chirp %0d) is that of the zero-word replica", event_name,
+                     chirp_index));
+    end
+  endtask
+
+  // ENABLE falls 20 us after a window completed, with its frame in the
+  // transform. The result of that frame keeps its Doppler. The window open
+  // then is abandoned and counted missed.
+  longint disable_position = 0;
+
+  task automatic disable_during_transform();
+    int          frame_chirp;
+    logic [31:0] status;
+    longint      deadline;
+
+    frame_chirp = chirps.size() - 1;
+    wait_until_core(chirps[frame_chirp].core_cycle + window_cycles() + 1500);
+    doppler_chirp = frame_chirp;
+    doppler_context = " (the frame finished with ENABLE low, after its estimate began)";
+    note($sformatf("ENABLE written 0 with the frame of chirp %0d in the transform", frame_chirp));
+    reg_write(REG_CTRL, 32'h0);
+    enabled = 1'b0;
+    disable_position = presented;
+    if (chirps.size() - 1 > frame_chirp) begin
+      expect_miss(core_cycle);
+    end
+    status = 32'h7;
+    deadline = core_cycle + 2 * LATENCY_LIMIT;
+    while (status[2:0] != 3'b000 && core_cycle < deadline) begin
+      reg_read(REG_STATUS, status);
+    end
+    if (status[2:0] != 3'b000) begin
+      fail($sformatf("STATUS %h long after ENABLE was written 0", status));
+    end
+    deadline = core_cycle + 400;
+    while (!chirps[frame_chirp].matched && core_cycle < deadline) begin
+      @(posedge clk_core);
+    end
+    if (!chirps[frame_chirp].matched) begin
+      fail($sformatf("no result for chirp %0d, whose frame was in the transform when ENABLE fell", frame_chirp));
+    end else if (results[result_index[frame_chirp]].channel0.doppler == 16'h0
+                 && results[result_index[frame_chirp]].channel1.doppler == 16'h0) begin
+      fail($sformatf("result of chirp %0d, finished with ENABLE low, carries no Doppler", frame_chirp));
+    end
+    doppler_chirp = -1;
+  endtask
+
+  // With the core idle, F_START changes and ENABLE rises so that the core
+  // sees it 4 to 24 core cycles before the next chirp's event. That chirp
+  // is refused, and the next is captured with the new start frequency.
+  task automatic enable_before_chirp(input logic [31:0] start_frequency, output int refused);
+    real chirp_ns;
+    int  lead;
+
+    config_write(REG_F_START, start_frequency);
+    lead = random_range(4, 24);
+    chirp_ns = next_chirp_ns();
+    #(chirp_ns - 800.0 - $realtime);
+    note($sformatf("ENABLE written 1 with F_START %h, its rise %0d core cycles before a chirp event",
+                   start_frequency, lead));
+    control_write_before_chirp(CTRL_ENABLE, chirp_ns, lead, ENABLE_RISE_DELAY);
+    enabled = 1'b1;
+
+    // Samples offered with the enable low are not counted, so the stream
+    // offset moves on by about as many
+    mark_boundary(1'b1, 1'b0, presented - disable_position, 8, 8);
+    expect_refused(refused, "enable rise");
   endtask
 
   // --------------------------------------------------------------------------
@@ -2554,41 +3153,14 @@ module grafton_csync_tb;
   // result; that estimate can be a cycle or two out, so the two runs take
   // overlapping blocks of offsets (-3 to 9 and 4 to 16). The bus is kept
   // free for the CTRL write. Each reset cuts the next chirp's window, so the
-  // points are two chirps apart. The chirp after each reset must hold the
-  // old words, the new ones, or the words of a result that the reset kept
-  // from hclk.
+  // points are two chirps apart. Whether or not the reset kept the result
+  // from hclk, the chirp after each reset must carry the zero words that
+  // the tracker posts once the reset releases.
   localparam int SWEEP_POINTS  = 13;
   localparam int INTERRUPT_LAG = 8;
   localparam int RESET_EDGES   = 4;
 
-  int             sweep_start = -3;
-  string          sweep_outcome = "";
-  int             lost_chirp = -1;
-  tracker_state_t lost_state;
-
-  // Words the tracker posts for the lost chirp, over the first samples and
-  // offsets its stamp allows; true when the chirp outputs show one of them
-  function automatic bit lost_words_fit(input longint interval);
-    estimate_t       expected [2];
-    estimate_t       chosen;
-    tracker_update_t update;
-    if (lost_chirp < 0 || !chirps[lost_chirp].replica_known || !tracker_config.enable) begin
-      return 1'b0;
-    end
-    for (longint position = chirps[lost_chirp].position - 6; position <= chirps[lost_chirp].position + 2; position++) begin
-      for (int offset = 0; offset <= 9; offset++) begin
-        chain_estimates(position, offset, chirps[lost_chirp].replica_phase, chirps[lost_chirp].replica_frequency,
-                        chirps[lost_chirp].replica_fine, expected);
-        chosen = tracker_config.channel ? expected[1] : expected[0];
-        update = tracker_step(tracker_config, lost_state, chosen.bin, chosen.fraction, chosen.phase);
-        if (chirp_fine === update.fine && chirp_freq === update.frequency && chirp_phase === update.phase[31:16]
-            && interval == CHIRP_REF_CYCLES + longint'($signed(update.step))) begin
-          return 1'b1;
-        end
-      end
-    end
-    return 1'b0;
-  endfunction
+  int sweep_start = -3;
 
   // rst_core_n falls on the fourth core edge after the hclk edge that ends
   // the CTRL write, which is placed in the middle of the core cycle before
@@ -2602,11 +3174,9 @@ module grafton_csync_tb;
     @(posedge clk_core);
     align_write_end(core_edge_ns + real'(target - RESET_EDGES - core_cycle) * core_period + core_period / 2.0);
     note($sformatf("core reset %0d core cycles from the expected words post", offset));
-    lost_chirp = chirp_index;
     soft_reset_owned(CTRL_CORE_RESET, 3);
     bus_release();
     mark_boundary(1'b1, 1'b1, presented, 8, 12);
-    words_old_or_new = 1'b1;
     results_on = 1'b1;
   endtask
 
@@ -2625,7 +3195,6 @@ module grafton_csync_tb;
 
     // The first point follows a result, the others a tracker restart
     chirp_index = int'(last_result_chirp) + 1;
-    lost_state = tracker_state;
     for (int point = 0; point < SWEEP_POINTS; point++) begin
       offset = sweep_start + point;
       wait_chirps(chirp_index + 1);
@@ -2634,9 +3203,6 @@ module grafton_csync_tb;
       wait_chirps(chirp_index + 3);
       outcomes.push_back($sformatf("%3d  %-9s  %s", offset, chirps[chirp_index].matched ? "delivered" : "lost",
                                    sweep_outcome));
-      lost_chirp = -1;
-      lost_state = '0;
-      lost_state.integral_known = 1'b1;
       chirp_index = chirp_index + 2;
     end
 
@@ -3306,6 +3872,8 @@ module grafton_csync_tb;
       watchdog_ns = 3400000.0;
     end else if (test_name == "review_window") begin
       watchdog_ns = 4600000.0;
+    end else if (test_name == "resets" || test_name == "stop_restart") begin
+      watchdog_ns = 1400000.0;
     end else if (test_name == "reset_min") begin
       watchdog_ns = 1600000.0;
     end else if (test_name == "ahb") begin
