@@ -63,11 +63,15 @@ The findings and their cover are listed in the following table.
        otherwise ERROR.
      - ``+test=ahb``
    * - R6
-     - A restart just after a window opens waits up to 18,672 cycles (2.49 intervals) for an estimate.
+     - A restart just after a chirp start loses that chirp, and estimates resume up to 18,672 + 12W core
+       cycles (2.49 + 12W/7,500 intervals, 2.67 at W = 110) after the restart, against two intervals.
      - high
-     - The two intervals are counted from the first chirp start after the restart (1.49 intervals). The
-       figure from the restart instant is printed and stays a known limit.
-     - ``+test=stop_restart`` prints both figures
+     - Not met in the worst case. The chirp that started during the stop would have to be captured, which
+       the block cannot do. A chirp that starts after the restart is captured, with a first-sample limit of
+       15 core cycles (specification, sections 4.1 and 6).
+     - ``+test=stop_restart`` prints the figure from the restart, and ``make check-stop-restart`` judges it
+       against 15,000 core cycles. Its restarts come 0.57 to 0.69 intervals after a chirp start, so it does
+       not reach the worst case.
    * - R7
      - The first outline left no room for channels along the north and east faces, where the top row and
        the east column have pins.

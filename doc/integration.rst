@@ -184,8 +184,10 @@ to them.
 
 Software resets the receive and core domains separately through CTRL.RX_RESET and CTRL.CORE_RESET (interface,
 section 4). Each request is synchronized into its own domain, and no port accepts a transfer while the logic
-behind it is in reset. In scan mode the synchronizers pass ``rst_n`` straight to every register, so the tester
-must hold it constant through the shift.
+behind it is in reset. A core reset released while ENABLE is set acts as an enable, so the chirp words on the
+chirp control port return to zero at the next chirp start (specification, section 2.7). In scan mode the
+synchronizers pass ``rst_n`` straight to every register, so the tester must hold it constant through the
+shift.
 
 6 Clock stop
 ============
@@ -202,9 +204,10 @@ Step                          Timing
 ============================  ===============================================================================
 ``pm_stop_req`` rises         asynchronous; two synchronizer flops on the ungated clock
 core-running level falls      3rd edge after ``pm_stop_req`` rises; an open window is abandoned
-``pm_stop_ack`` rises         5th edge at the earliest, once the transform, estimator and tracker are idle,
-                              in the same edge that closes the root gate; the drain of one chirp takes at
-                              most 0.64 chirp intervals (64 us)
+``pm_stop_ack`` rises         5th edge at the earliest, once the transform, estimator and tracker are idle
+                              and the tracker has posted its words and result, in the same edge that closes
+                              the root gate; the drain of one chirp takes at most 0.68 chirp intervals
+                              (68 us)
 ``pm_stop_req`` falls         at any time; before ``pm_stop_ack`` rises it returns the controller to running
 ``pm_stop_ack`` falls         3rd edge after ``pm_stop_req`` falls, in the same edge that opens the root gate
 ============================  ===============================================================================

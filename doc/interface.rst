@@ -6,9 +6,10 @@ grafton-csync interface
 ==========
 
 grafton-csync connects to the baseband subsystem on its south edge through three buses, in the frozen order
-converter, chirp control and AHB-Lite from west to east. Clock and power control sit on the west edge and the
-scan ports on the east edge. This document gives every port, every register and field, and the outcome
-wherever two requests meet on one address or resource. Timing figures are those at the block's pins.
+converter, chirp control and AHB-Lite from west to east. The core clock, reset, stop handshake and scan
+control pins stand on the north edge, the scan inputs and outputs on the west edge, and the east edge has no
+signal pin. This document gives every port, every register and field, and the outcome wherever two requests
+meet on one address or resource. Timing figures are those at the block's pins.
 
 2 Ports
 =======
@@ -50,7 +51,9 @@ block. Every port is timed with a ``sky130_fd_sc_hd__buf_4`` driver and a 20 fF 
      - out
      - 1
      - south
-     - High for one ``clk_ref`` cycle at each chirp start. Output delay 12.5 ns to ``clk_ref``.
+     - High for one ``clk_ref`` cycle at each chirp start. Output delay 12.5 ns to ``clk_ref``. After every
+       enable the core posts zero words, so ``chirp_fine``, ``chirp_freq`` and ``chirp_phase`` return to 0
+       at the next chirp start (specification, section 2.7).
    * - ``chirp_fine``
      - out
      - 8
@@ -86,51 +89,52 @@ block. Every port is timed with a ``sky130_fd_sc_hd__buf_4`` driver and a 20 fF 
      - out
      - 1
      - south
-     - Interrupt, level, high while an enabled IRQ_STATUS bit is set. 9 ns output delay to ``hclk``.
+     - Interrupt, level, high while an enabled IRQ_STATUS bit is set. Registered, it follows IRQ_STATUS and
+       IRQ_ENABLE one ``hclk`` cycle later. 9 ns output delay to ``hclk``.
    * - ``clk_core``
      - in
      - 1
-     - west
+     - north
      - Core clock, 75 MHz.
    * - ``rst_n``
      - in
      - 1
-     - west
+     - north
      - Asynchronous reset, active low, for every domain.
    * - ``pm_stop_req``
      - in
      - 1
-     - west
+     - north
      - Core stop request from the power manager, asynchronous.
    * - ``pm_stop_ack``
      - out
      - 1
-     - west
+     - north
      - Core stopped: high while the root gate is closed. Asynchronous to the power manager.
    * - ``scan_clk``
      - in
      - 1
-     - east
+     - north
      - Scan shift clock, 20 MHz.
    * - ``scan_mode``
      - in
      - 1
-     - east
+     - north
      - Test mode: every clock from ``scan_clk``, resets from ``rst_n``, chip selects off. 0 in operation.
    * - ``scan_en``
      - in
      - 1
-     - east
+     - north
      - Scan shift enable. 0 in operation.
    * - ``scan_in``
      - in
      - 16
-     - east
+     - west
      - Scan chain inputs, 40% of the ``scan_clk`` period.
    * - ``scan_out``
      - out
      - 16
-     - east
+     - west
      - Scan chain outputs, gated by ``scan_mode`` (low in operation), 40% of the ``scan_clk`` period.
 
 3 Transfers
@@ -169,7 +173,9 @@ writable only while the lock of section 5 is open.
      - CTRL
      - RW
      - 0
-     - [0] ENABLE, [1] RX_RESET (receive domain software reset), [2] CORE_RESET (core software reset)
+     - [0] ENABLE, [1] RX_RESET (receive domain software reset), [2] CORE_RESET (core software reset).
+       ENABLE written 0 abandons an open window, which is counted missed. A frame already captured is
+       processed and its result delivered.
    * - 0x008
      - STATUS
      - RO
@@ -195,7 +201,7 @@ writable only while the lock of section 5 is open.
      - BINS
      - static
      - 0x00FF_0001
-     - [8:0] BIN_LO, [24:16] BIN_HI, the peak search window
+     - [8:0] BIN_LO, [24:16] BIN_HI, the peak search window. With BIN_LO above BIN_HI the peak is BIN_LO.
    * - 0x028
      - F_START
      - static
@@ -215,17 +221,17 @@ writable only while the lock of section 5 is open.
      - TRACK_KT
      - static
      - 0
-     - [15:0] KT, timing gain
+     - [15:0] KT, timing gain, unsigned
    * - 0x038
      - TRACK_KPI
      - static
      - 0
-     - [15:0] KP, phase gain; [31:16] KI, integral gain
+     - [15:0] KP, phase gain, unsigned; [31:16] KI, integral gain, unsigned
    * - 0x03C
      - TARGET_RANGE
      - static
      - 0
-     - [23:0] target range, Q9.15 bins
+     - [23:0] target range, unsigned Q9.15 bins
    * - 0x040
      - TARGET_PHASE
      - static
@@ -240,12 +246,16 @@ writable only while the lock of section 5 is open.
      - RES_SEQ
      - RO
      - 0
-     - [15:0] result sequence number, [31:16] missed chirps (saturating)
+     - [15:0] sequence number of the estimate, 1 for the first after a reset, counting every estimate
+       whether delivered or not; [31:16] chirp starts while ENABLE is 1 that gave no estimate, those that
+       found no replica set included (saturating). Both counts are cleared by a core reset, and the
+       register shows them with the next result.
    * - 0x104
      - RES_LATENCY
      - RO
      - 0
-     - [15:0] update latency in core cycles, [19:16] offset ``d`` of the chirp's first sample
+     - [15:0] update latency in core cycles, to the post of the words, or to the post of the result when
+       tracking is off; [19:16] offset ``d`` of the chirp's first sample, 0 to 15
    * - 0x108
      - RES_SAMPLE
      - RO
@@ -255,7 +265,8 @@ writable only while the lock of section 5 is open.
      - RES_DROPPED
      - RO
      - 0
-     - [15:0] FIFO entries of earlier runs dropped, [31:16] results not delivered (overrun)
+     - [15:0] FIFO entries of earlier runs dropped, [31:16] results not delivered (overrun). Both counts
+       are cleared by a core reset, and the register shows them with the next result.
    * - 0x110, 0x120
      - CH0_RANGE, CH1_RANGE
      - RO
@@ -302,6 +313,10 @@ enable reads back high, and PENDING clears when that level, the read-back and AC
 clock stopped or the core in software reset, ENABLE written 1 then 0 therefore keeps PENDING set until the core
 runs, takes the enable and goes idle.
 
+A read of STATUS right after the write of ENABLE = 1 returns PENDING and the enable level set. A low level of
+ENABLE that is too short to reach the core has no effect. One that reaches it acts as a disable and an
+enable, with the enable's clearing of the tracker and zero chirp words (specification, section 2.7).
+
 6 Coincident requests
 =====================
 
@@ -329,7 +344,14 @@ The outcome wherever two requests meet on one address or resource is given in th
    * - CTRL.RX_RESET against a capture
      - The window is abandoned and the chirp counted missed.
    * - ``pm_stop_req`` against a capture
-     - The window is abandoned and counted missed, the pipeline finishes, then the gate closes.
+     - The window is abandoned and counted missed, the pipeline finishes, then the gate closes. With
+       tracking on, the words and the result are posted before ``pm_stop_ack`` rises.
+   * - An abandon (stop request, receive reset, gap or next chirp start) in the cycle in which the frame
+       buffer takes the window's last sample
+     - The window is complete. The chirp is processed and not counted missed.
+   * - A chirp start between an ENABLE rise and the application of the zero words
+     - The chirp carries the earlier words' identifier, finds no replica set, is not captured and is counted
+       missed.
    * - ``pm_stop_req`` against a pending results transfer with hclk stopped
      - ``pm_stop_ack`` rises without waiting; the transfer completes after both clocks run again.
    * - Two chirp starts against one words update

@@ -63,11 +63,11 @@ word ``P``, and delays the replica by its fine delay ``f`` in units of 1/256 of 
 replica follows exactly the chirp that the synthesizer is sent (section 2.8).
 
 The first sample after a chirp start restarts the replica. It reaches the core ``d`` core cycles after the
-chirp-start event (the offset, 0 to 9), and the replica is advanced by that offset less the fine delay, so a
-late first sample does not move the measured delay. With ``F = F_START + FW``, the replica set holds four
-precomputed terms, ``A1 = (F * 21845) >>> 16`` (the phase step per core cycle, one third of a sample),
-``R1 = (RATE * 21845) >>> 16``, ``FINEA = (A1 * 15f) >>> 11`` and ``FINER = (R1 * 15f) >>> 11``. A fine-delay
-step is 25/256 ns, which is 15/2,048 of a core cycle. The first sample then takes
+chirp-start event (the offset, 0 to 15, section 6), and the replica is advanced by that offset less the fine
+delay, so a late first sample does not move the measured delay. With ``F = F_START + FW``, the replica set
+holds four precomputed terms, ``A1 = (F * 21845) >>> 16`` (the phase step per core cycle, one third of a
+sample), ``R1 = (RATE * 21845) >>> 16``, ``FINEA = (A1 * 15f) >>> 11`` and ``FINER = (R1 * 15f) >>> 11``. A
+fine-delay step is 25/256 ns, which is 15/2,048 of a core cycle. The first sample then takes
 
 .. code-block:: text
 
@@ -193,16 +193,19 @@ the peak ``k``.
   ``den = 2 (2 m(k) - m(k-1) - m(k+1))``, the fraction is 0 when ``den`` is not positive and otherwise
   ``sign(num) min(16384, floor(|num| 32768 / den))``, a Q1.15 fraction of a bin in [-0.5, 0.5].
 * Phase of ``X[k]`` by CORDIC vectoring: if ``I < 0`` start from ``(-I, -Q)`` with ``z = 32768``, else from
-  ``(I, Q)`` with ``z = 0``. Fourteen steps ``i = 0 .. 13`` rotate towards ``y = 0``, adding or subtracting
-  ``AT[i] = round(atan(2^-i) 65536 / 2 pi)`` to ``z``. The phase is ``z`` modulo 2^16, where 2^16 is one cycle.
-* Doppler is the phase less the previous phase of the same channel (16-bit wrap), 0 for the first estimate
-  after enable or a core reset.
+  ``(I, Q)`` with ``z = 0``. Fourteen steps ``i = 0 .. 13`` rotate towards ``y = 0`` with
+  ``AT[i] = round(atan(2^-i) 65536 / 2 pi)``. A step with ``y >= 0`` rotates clockwise
+  (``x += y >>> i``, ``y -= x >>> i``, ``z += AT[i]``) and one with ``y < 0`` counterclockwise, and the
+  shifts are arithmetic. The phase is ``z`` modulo 2^16, where 2^16 is one cycle.
+* Doppler is the phase less the previous phase of the same channel (16-bit wrap). It is 0 for the first
+  estimate after a core reset and for the first estimate that the estimator begins after the core sees
+  ENABLE rise. A frame that finishes while ENABLE is low keeps its Doppler.
 
 2.7 Tracker
 -----------
 
 The tracker runs once both channels are estimated, on the channel that TRACK_CFG.CHANNEL selects, when
-TRACK_CFG.ENABLE is set. Its state is reset by a core reset and when CTRL.ENABLE rises.
+TRACK_CFG.ENABLE is set. Its state is cleared by a core reset and at every ENABLE rise that the core sees.
 
 .. code-block:: text
 
@@ -224,6 +227,23 @@ switches its replica at the chirp-start event whose identifier matches, so the r
 change on the same chirp. Without that, a correction would move the synthesizer but not the measurement, and
 the timing loop would hunt.
 
+Each chirp-start event carries the 2-bit identifier of the words that chirp control applied at it. The NCO
+holds a current and a next replica set, each with its identifier and a valid flag. A set handed over by the
+tracker becomes the next set, which becomes current at the first event that carries its identifier. The
+current set stays for events with its own identifier. A chirp whose identifier matches neither set gets no
+replica, is not captured and is counted missed, and the current set is then dropped. The identifier counter
+is reset by ``rst_n`` only, as chirp control is, and not by a core reset, so an identifier issued after a
+core reset is never one that chirp control still holds.
+
+At every ENABLE rise that the core sees the tracker clears its loop state and empties both replica sets. The
+release of a core reset while ENABLE is set counts as such a rise. After a start sequence of about 36 core
+cycles the tracker hands the NCO the set of ``F_START`` with zero words and posts zero words (``S``, ``f``,
+``FW`` and ``P`` all 0) to chirp control under a new identifier, whether or not tracking is enabled. Chirp
+control applies them at the next chirp start, so ``chirp_fine``, ``chirp_freq`` and ``chirp_phase`` return to
+zero at that chirp, and the replica of that chirp and the ones after it is the zero-word set until the loop
+posts new words. A chirp that starts between the enable and the application of the zero words still carries
+the earlier identifier, so it is not captured and is counted missed.
+
 Every estimate, tracked or not, is posted to the register file with the sequence number, the missed-chirp
 count, the update latency, the offset and first sample index of its chirp, and the tracker state.
 
@@ -237,8 +257,10 @@ A window that finds both buffers taken is abandoned and counted as missed.
 
 Chirp control times chirps on clk_ref, 4,000 cycles an interval. Words that arrive during an interval make
 that interval ``4,000 + S`` cycles long, and at its end ``chirp_start`` is high for one clk_ref cycle while
-``chirp_fine``, ``chirp_freq`` and ``chirp_phase`` take the new words in the same edge. The first chirp starts
-4,000 cycles after the clk_ref reset is released.
+``chirp_fine``, ``chirp_freq`` and ``chirp_phase`` take the new words in the same edge. The chirp-start event
+sent to the core carries the identifier of the words applied at that edge, or of the last words applied
+before it when no new words arrived. The first chirp starts 4,000 cycles after the clk_ref reset is
+released.
 
 3 Pipeline and update latency
 =============================
@@ -265,8 +287,9 @@ steps. Each square is registered before it is summed, so that the multiplier and
 cycle each at ss.
 
 The words take effect at the start of the chirp after next, which is why the transform cannot be stretched.
-A 512-sample window takes 6,144 core cycles, so a chirp's estimate cannot be posted sooner than 11,172 cycles
-(1.49 intervals) after its start.
+The window begins 4W samples (12W core cycles) after the chirp's first sample and takes 6,144 core cycles,
+so with the latency bound a chirp's estimate is posted up to 11,172 + 12W core cycles
+(1.49 + 12W/7,500 intervals) after its start, 1.67 intervals at W = 110.
 
 4 Clocks and modes
 ==================
@@ -297,20 +320,30 @@ The core root gate is a clock gate whose test enable is ``scan_mode``. Its contr
 core clock. The power manager raises ``pm_stop_req``, which is synchronized by two flops. The controller then
 drops the core-running level, so the capture side abandons an open window (that chirp is counted missed) and
 the receive side stops accepting. It waits until the transform, estimator and tracker are idle, closes the
-gate and raises ``pm_stop_ack``. It never waits for hclk or clk_adc. A crossing handshake whose far side has
-not answered is held in flops that keep their values while the gate is closed, and completes after both
-clocks run again. When ``pm_stop_req`` falls, the gate opens and ``pm_stop_ack`` falls. A request that falls
-before the acknowledge rises returns the controller to running.
+gate and raises ``pm_stop_ack``. It never waits for hclk or clk_adc. The tracker counts as busy while it
+waits to post its words to chirp control, because that wait depends only on clk_ref, which never stops. With
+tracking on, a stop therefore drains until the words are posted to chirp control and the result is posted to
+the register file, and both requests are raised before ``pm_stop_ack`` rises. A crossing handshake whose far
+side has not answered is held in flops that keep their values while the gate is closed, and completes after
+both clocks run again. When ``pm_stop_req`` falls, the gate opens and ``pm_stop_ack`` falls. A request that
+falls before the acknowledge rises returns the controller to running.
 
 The chirp-start synchronizer and a free-running 16-bit cycle counter run on the ungated clock. Chirp starts
 during a stop are seen, counted as missed and never taken for a fresh event at restart.
 
-Each stop costs at most the drain of one chirp's processing, 0.64 intervals. Estimates resume within two
-chirp intervals counted from the first chirp start after the restart: a chirp's estimate takes 1.49
-intervals from its start. Counted from the restart instant, the worst case adds the wait for that chirp
-start, 2.49 intervals, which no single radix-2 engine can shorten. If the restart comes before the current
-chirp's first sample, that chirp is captured instead. The testbench prints both figures, and the second
-is a known limit.
+Each stop costs at most the drain of one chirp's processing, which is bounded by the update latency of
+section 3 and the post of the result, 0.68 intervals (68 us).
+
+A chirp whose start comes during the stop is counted missed and is not captured, even when the restart
+comes before its first sample. A chirp that starts after the restart is captured (section 6), and its
+estimate is posted up to 1.49 + 12W/7,500 intervals after its start (section 3). Counted from the restart,
+estimates therefore resume up to 2.49 + 12W/7,500 intervals later (2.67 at W = 110), in the worst case of a
+restart just after a chirp start, when the block waits up to one interval for the next chirp start. The
+requirement of estimates within two intervals of the restart is missed whenever the restart comes less than
+about 0.49 + 12W/7,500 intervals after the last chirp start. This is a known limit. Meeting the requirement
+would need the chirp that started during the stop to be captured, which the block cannot do, because
+neither its start event nor its first samples were taken. The testbench's stop_restart runs print the
+figure from the restart and the one from the first chirp start after it.
 
 4.2 Run tag
 -----------
@@ -374,8 +407,10 @@ the acknowledge to fall, which brings the handshake back into step whichever clo
 every reset synchronizer passes ``rst_n`` through.
 
 The following table gives what each reset does alone and its minimum length. A length is counted with the
-named clocks running; a clock that is stopped throughout sees the reset when it runs again only if the reset
-is still asserted.
+named clocks running. ``rst_n`` asserts every domain, also one whose clock is stopped. A software reset whose
+clock is stopped throughout is seen only if it is still set when that clock runs. The core's reset requests
+are synchronized on the ungated core clock, so they act during a stop. The release of a core reset while
+ENABLE is set counts as an ENABLE rise (section 2.7).
 
 ===================  ============================================================  =========================
 Reset                Effect                                                        Minimum length
@@ -383,8 +418,10 @@ Reset                Effect                                                     
 ``rst_n``            every domain: registers to their reset values, FIFOs          4 cycles of the slowest
                      emptied, chirp timer restarted, gate opened                   running clock (160 ns)
 CTRL.CORE_RESET      core pipeline, window, NCO, decimator, engine, estimator,     4 clk_core cycles after
-                     tracker state; a run boundary (stale FIFO entries dropped);   its synchronization
-                     not the stop controller, FIFO pointers or held data           (2 hclk writes apart)
+                     tracker state and result counts; a run boundary (stale FIFO   its synchronization (a
+                     entries dropped); not the stop controller, FIFO pointers,     write of 1 and a write
+                     words identifier or held data                                 of 0 with one transfer
+                                                                                   or more between them)
 CTRL.RX_RESET        receive pin registers and acceptance; the core discards       4 clk_adc and 4 clk_core
                      FIFO entries while it is set and abandons an open window      cycles
 ===================  ============================================================  =========================
@@ -403,11 +440,22 @@ both FIFOs (8 entries of 25 bits) at the next edge. The read side pops one entry
 every two core cycles, so it stays ahead of the converter for any clock ratio above 2:1 and a FIFO never
 fills. The arrival of each sample is stamped on the cycle counter.
 
-A window is abandoned, and its chirp counted as missed, when its first sample comes more than 9 core cycles
-after the chirp-start event (one sample period and both synchronizer delays), when two of its samples are
-more than 4 core cycles apart (a missing sample or a clk_adc stop: nominal spacing is 3 cycles, 2 to 4 with
-synchronizer jitter, and one missing sample gives 5 to 7), at a stop request, during a receive reset, and
-when the next chirp starts before it completes.
+A window is abandoned, and its chirp counted as missed, when its first sample comes later than the
+first-sample limit after the chirp-start event, when two successive samples, from the chirp's first to the
+window's last, are more than 4 core cycles apart (a missing sample or a clk_adc stop, since nominal spacing
+is 3 cycles, 2 to 4 with synchronizer jitter, and one missing sample gives 5 to 7), at a stop request, during
+a receive reset, and when the next chirp starts before it completes. A chirp that finds no replica set is
+not captured and is counted missed as well (section 2.7).
+
+The first-sample limit is 9 core cycles (one sample period and both synchronizer delays). It is 15 core
+cycles for a chirp whose start event comes within 15 core cycles of the beginning of a run (the gate opening
+after a stop, or the end of a core reset), because acceptance resumes two to four clk_adc edges after the run
+begins. The offset ``d`` is then 0 to 15 (RES_LATENCY[19:16]), and the replica advance stays exact. A chirp
+that starts after a restart is therefore captured.
+
+When a window is abandoned in the cycle in which the frame buffer takes its last sample, the window is
+complete, so the chirp is processed and is not counted missed. Each chirp is either estimated or counted
+missed, never both.
 
 7 Crossings
 ===========
@@ -420,10 +468,12 @@ From                  To                  Scheme              Clock stop
 ====================  ==================  ==================  ===================================================
 clk_adc samples       clk_core            Gray-pointer FIFOs  entries wait in flops, stale ones dropped by tag
 clk_core levels       clk_adc             two-flop            a stopped side holds its last level
-clk_ref chirp start   ungated clk_core    toggle              starts during a stop are counted missed
-clk_core words        clk_ref             four-phase, held    completes after the core restarts
+clk_ref chirp start   ungated clk_core    toggle, held id     starts during a stop are counted missed
+clk_core words        clk_ref             four-phase, held    posted before the gate closes, since clk_ref
+                                                              never stops
 hclk static config    clk_core            static              written only while the core is idle (section 8)
-hclk enable, resets   clk_core            two-flop            applied when the core clock runs
+hclk enable           clk_core            two-flop            applied when the core clock runs
+hclk resets           ungated clk_core    two-flop            applied during a stop
 clk_core active       hclk                two-flop            held at the last level
 clk_core results      hclk                four-phase, held    completes after hclk restarts; newer results are
                                                               counted as overrun meanwhile

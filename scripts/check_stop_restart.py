@@ -16,9 +16,7 @@ CHIRP_REF_CYCLES = 4000
 REF_PERIOD_NS = 25.0
 CORE_PERIOD_NS = 13.333
 
-# Two chirp intervals in core cycles, counted from the first chirp start after
-# the restart as the design review decided; the figure from the restart
-# instant is printed beside it.
+# Two chirp intervals in core cycles, counted from the core restart
 RESUME_LIMIT_CYCLES = int(2 * CHIRP_REF_CYCLES * REF_PERIOD_NS / CORE_PERIOD_NS)
 
 STOPS = re.compile(r"clock stops: clk_adc (\d+), hclk (\d+), clk_core (\d+)$")
@@ -140,10 +138,10 @@ for run in runs:
         rows.append((run, "estimates resumed", "-", "missing", "FAIL"))
     for index, match in enumerate(resumed):
         from_chirp, from_restart = int(match.group(1)), int(match.group(2))
-        judge(run, f"estimates resumed, restart {index + 1} (core cycles from first chirp)",
-              f"<= {RESUME_LIMIT_CYCLES}", from_chirp, from_chirp <= RESUME_LIMIT_CYCLES)
-        rows.append((run, f"estimates resumed, restart {index + 1} (core cycles from restart)",
-                     "not judged", str(from_restart), "note"))
+        judge(run, f"estimates resumed, restart {index + 1} (core cycles from restart)",
+              f"<= {RESUME_LIMIT_CYCLES}", from_restart, from_restart <= RESUME_LIMIT_CYCLES)
+        rows.append((run, f"estimates resumed, restart {index + 1} (core cycles from first chirp start)",
+                     "not judged", str(from_chirp), "info"))
 
     # Random phase: every stop length or phase printed, and not all alike
     lengths = {"clk_adc": [], "hclk": []}

@@ -47,7 +47,7 @@ were not measured again.
 | Stop and restart run | 10 clk_adc and hclk stops, 2 clk_core stops in under 50,000 cycles; no lost or repeated sample; data within 10 clk_adc cycles | 30 of 30 figures pass: 16 clk_adc, 13 hclk and 2 clk_core stops in 48,927 cycles, none lost or repeated, data within 8 cycles | scripts/check_stop_restart.py on the testbench's stop_restart run |
 | Update latency | at most 6,000 core cycles | 4,786 | testbench workload |
 | Missed chirps in the workload | 0 | 0 | testbench workload |
-| Estimates resume after a core restart | within 2 intervals | 11,260 core cycles (1.50 intervals) from the first chirp start after the restart, 13,861 (1.85) from the restart | testbench stop_restart |
+| Estimates resume after a core restart | within 2 intervals of the restart | not met in the worst case (pending): up to 2.49 + 12W/7,500 intervals (2.67 at W = 110) after a restart just after a chirp start; the bench's restarts measure 13,596 to 14,523 core cycles (1.81 to 1.94 intervals) at W = 16 | scripts/check_stop_restart.py on the testbench's stop_restart runs, commit ff71b85 |
 | No unknown output after reset | none | none in 45,595 clock edges with the core idle | scripts/reset_xcheck.sh on the synthesized netlist |
 | Scan shift | every chain | 16 chains, 6,221 flops, each scan_out equal to its scan_in delayed by the chain length | flow/scan_shift.py on the final netlist, run S |
 | Cells | about 36,000 (limit 72,000) | 59,059 synthesized, 69,029 placed in the final netlist | signoff run, run S |
@@ -111,6 +111,11 @@ Known open points, each found by a test, a probe or reading:
   a repair there that inserts buffers leaves their nets open, and the router's report does not show it (run
   Q). The antenna stage therefore only resizes and places diodes, stops on a net without wires, and does not
   repair hold.
+- Estimates resume up to 2.49 + 12W/7,500 chirp intervals after a core restart (2.67 at W = 110), against
+  two intervals, when the restart comes just after a chirp start: that chirp is lost, the block waits up to
+  one interval for the next chirp start, and that chirp's estimate takes 11,172 + 12W core cycles. The
+  requirement is missed for restarts less than about 0.49 + 12W/7,500 intervals after the last chirp start
+  (specification, section 4.1; signoff/pending). The testbench's restarts do not reach the worst case.
 - The run number in each FIFO entry has three bits, so a stale sample can still pass as current if clk_adc
   stays stopped while the core starts eight new runs (specification, section 4.2).
 - At a converter clock of 2:1, samples arrive two core cycles apart, so one missing sample leaves a gap of 4,
