@@ -150,7 +150,7 @@ $(OUT)/5_3_fill.odb: $(call sha,$(OUT)/5_2_route.odb flow/fill.tcl flow/common.t
 	$(call stage,5_3_fill,$(OPENROAD) flow/fill.tcl)
 
 # A detailed route again where the repair round left violations
-$(OUT)/5_5_cleanup.odb: $(call sha,$(OUT)/5_4_antenna.odb flow/route_cleanup.tcl flow/common.tcl)
+$(OUT)/5_5_cleanup.odb: $(call sha,$(OUT)/5_4_antenna.odb flow/route_cleanup.tcl flow/worker_edges.tcl flow/common.tcl)
 	$(call stage,5_5_cleanup,env STAGE_LOG=$(OUT)/logs/5_5_cleanup.log $(OPENROAD) flow/route_cleanup.tcl)
 
 $(OUT)/6_final.odb: $(call sha,$(OUT)/5_5_cleanup.odb flow/final.tcl flow/common.tcl)
@@ -171,7 +171,7 @@ $(OUT)/5_4_eco.odb: $(call sha,$(OUT)/5_3_fill.odb $(SDC_FUNC) flow/eco.tcl flow
 # round only the changed nets are routed again. The stage reads the
 # constraints as well; they reach it through the repair round's database,
 # of which they are an input.
-$(OUT)/5_4_antenna.odb: $(call sha,$(OUT)/5_4_eco.odb flow/antenna_eco.tcl flow/common.tcl)
+$(OUT)/5_4_antenna.odb: $(call sha,$(OUT)/5_4_eco.odb flow/antenna_eco.tcl flow/worker_edges.tcl flow/common.tcl)
 	$(call stage,5_4_antenna,env STAGE_LOG=$(OUT)/logs/5_4_antenna.log $(OPENROAD) flow/antenna_eco.tcl)
 
 grt: $(OUT)/reports/5_1_global_route.summary

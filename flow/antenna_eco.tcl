@@ -18,13 +18,15 @@
 # threads: 116 nets, then 85 after the first round's full route of 1,929 s,
 # 33 after the second round's route of 317 s and 29 after the third's of 355
 # s). Before the first round, SRAM inputs fed from afar get a buffer beside
-# the pin; the second round also repairs slew, load and setup on the
+# the pin, and cells whose pins a first-iteration worker edge cuts move off
+# it (worker_edges.tcl); the second round also repairs slew, load and setup on the
 # extracted routes, and a fifth round repairs setup once more where the
 # routes of the second to fourth rounds broke it (run Q: +0.021 ns estimated
 # after the second round's repair, -0.389 ns in sign-off); a sixth takes the
 # last diodes.
 
 source $::env(FLOW_SCRIPTS)/common.tcl
+source $::env(FLOW_SCRIPTS)/worker_edges.tcl
 
 read_physical_views
 read_corner_views
@@ -592,6 +594,7 @@ for {set round 1} {$round <= 6} {incr round} {
   set repaired [dict create]
   if {$round == 1} {
     set repaired [buffer_sram_inputs]
+    set repaired [dict merge $repaired [clear_worker_edges "antenna eco"]]
   }
   if {$round == 2} {
     set repaired [repair_on_routes full]

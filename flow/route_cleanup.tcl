@@ -11,9 +11,11 @@
 # and its second attempt then routes every net again (run R: antenna nets
 # from 5 to 44, setup from +0.104 to -0.019 ns). Otherwise a new
 # detailed_route on the routed block starts again from wide search windows
-# around each violation. Fillers are taken out first and put back last.
+# around each violation. Fillers are taken out first and put back last, and
+# cells whose pins a first-iteration worker edge cuts move off it first.
 
 source $::env(FLOW_SCRIPTS)/common.tcl
+source $::env(FLOW_SCRIPTS)/worker_edges.tcl
 
 read_physical_views
 read_timing_views
@@ -28,9 +30,14 @@ drt::check_drc -output_file $check
 if {![file exists $check]} {
   error "route cleanup: check_drc wrote no report"
 }
-set count [string trim [exec sh -c "grep -c '^violation type' $check || true"]]
+# check_drc also marks li1 notches (NS Metal) that the router
+# neither reports nor removes: a trial on run T's routed block kept the same four
+# through a detailed route of 1,932 nets. Those are left to the sign-off deck.
+set total [string trim [exec sh -c "grep -c '^violation type' $check || true"]]
+set notches [string trim [exec sh -c "grep -A2 '^violation type: NS Metal' $check | grep -c 'on Layer li1' || true"]]
+set count [expr {$total - $notches}]
 set listed [string trim [exec sh -c "grep -c '^violation type' $reports/5_4_antenna_drc.rpt || true"]]
-puts "route cleanup: $count violations found by check_drc, $listed in the antenna stage's router report"
+puts "route cleanup: $total violations found by check_drc, $notches of them li1 notches, $listed in the antenna stage's router report"
 
 # The router can stop with DRT-1231 on a pin that it reached before (a flop's
 # RESET_B in run R's clean-up, after the antenna stage had routed its net).
@@ -78,6 +85,7 @@ proc cleanup_route {drc} {
 
 if {$count > 0} {
   remove_fillers
+  clear_worker_edges "route cleanup"
   cleanup_route $reports/5_5_cleanup_drc.rpt
   set antennas [check_antennas -report_file $reports/5_5_cleanup_antennas.rpt]
   puts "route cleanup: $antennas antenna nets"
