@@ -552,3 +552,79 @@ commit af2f5eb, the mutant runs on their scratch copies and the others on the tr
    signoff run signoff/grafton_csync.toml --only design,bench -j 4                (before and after, timing)
 
 Not run here: lock, gatesim on either netlist, the four-state runs, and every check after the bench.
+
+Enable, reset and stop defects
+==============================
+
+Six defects of the core's behaviour at enable, core reset and clock stop were reproduced on the RTL of
+release 1.3 (commit 48b5b6e, unchanged up to 4dc745e) and mended in commit ff71b85. Each has a task in the
+testbench, written before the mend and seen to fail on the RTL of 4dc745e and to pass on that of ff71b85.
+The twelve runs stayed twelve. The following table gives each defect, its cause, its test and the first
+failure that the test gave on the old RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Defect
+     - Cause and mend
+     - Task (run)
+     - Failure on the old RTL
+   * - The replica after an ENABLE rise or a core reset was the zero-word set, while chirp control kept
+       applying its last words.
+     - The tracker's start loaded the NCO directly. It now empties both sets and posts zero words under a
+       new identifier, which survives a core reset.
+     - ``first_estimate_after_restart`` (resets)
+     - chirp 5, 7,512 core cycles after the enable rise, carries fine fe freq fffffff7 phase fff5 where the
+       zero words were due
+   * - A chirp just after a core-reset release or an enable was captured with a stale or empty set.
+     - The capture armed whether or not the set was loaded. A chirp whose words match no set is now refused
+       and counted missed.
+     - ``core_reset_before_chirp``, ``enable_before_chirp`` (resets)
+     - chirp 4 was captured although its event came 16 core cycles after the enable rise
+   * - Doppler read 0 for a frame that finished after ENABLE was written 0.
+     - The estimator cleared its previous phase in every cycle with the enable low. It now clears it when
+       the first estimate after a rise begins.
+     - ``disable_during_transform`` (resets)
+     - doppler 0000 0000, expected 9838 5f3e
+   * - A stop as a window completed counted a processed chirp as missed.
+     - The abandon reached the tracker with the window's completion. An abandon in that cycle is now
+       dropped.
+     - ``stop_at_window_end`` (both stop_restart runs)
+     - missed count 4, expected 3
+   * - A restart just before a chirp start lost that chirp.
+     - The first sample came later than the 9-cycle limit. Near a run's beginning the limit is now 15.
+     - ``release_before_chirp``, ``check_resumed_chirp`` (both stop_restart runs)
+     - chirp 7, whose chirp_start came 0.95 core cycles after pm_stop_ack fell, gave no result
+   * - With tracking on, a drained frame's result reached hclk only after the restart.
+     - The tracker's words post was not counted as busy. It now is, since clk_ref never stops.
+     - ``stop_during_post`` (both stop_restart runs)
+     - result of chirp 5 not in the registers 60 core cycles after pm_stop_ack
+
+The bench's model of chirp control now expects the zero words at the first chirp start from 48 core cycles
+after each rise that the core sees, and the old words up to 39 cycles after it, and checks the missed count
+on every result. In the stop_restart runs, a stop requested as a window completed drained in 4,912 core
+cycles with tracking on, and the result's interrupt rose 4 to 5 cycles after ``pm_stop_ack``. The resumed
+chirps of ``release_before_chirp`` had first-sample offsets of 8 and 9 cycles.
+
+``signoff run signoff/grafton_csync.toml --only lock,design,bench,coverage,mutants -j 3`` on the tree of
+commit f9ed4dd passed every group:
+
+.. code-block:: text
+
+   figures: bench_update_cycles=4786 bench_missed_chirps=0 bench_resume_from_chirp_cycles=11262
+            bench_resume_from_restart_cycles=14523
+   lines 98.906%, branches 98.308%, mutants 28 of 30 (all) and 20 of 20 (control)
+   survivors: u_chirp_nco.first_q is never reset, u_rx_capture.tag_q is never reset
+
+Weaknesses of these tests, not covered:
+
+- The 2-bit words identifier's wrap is not modelled.
+- The sequence number is not checked on the first result after an enable toggle.
+- A chirp that starts within about 8 core cycles of the zero-word boundary is accepted with either words.
+- The stop of ``stop_at_window_end`` was placed on the old RTL's timing. Only that request cycle gave the
+  double count there, so a change of the pipeline's timing by one cycle would leave the test passing
+  without reaching the case.
+- Of the release points of ``release_before_chirp``, only the first in each run (0.95 and 0.70 core cycles
+  before the clk_ref edge) failed on the old RTL.
+- Defects 2 and 3 are tested with tracking on, and 2b with F_START 0x01000000 (the bench's tone), not the
+  standard chirp's settings.
