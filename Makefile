@@ -153,7 +153,11 @@ $(OUT)/5_3_fill.odb: $(call sha,$(OUT)/5_2_route.odb flow/fill.tcl flow/common.t
 $(OUT)/5_5_cleanup.odb: $(call sha,$(OUT)/5_4_antenna.odb flow/route_cleanup.tcl flow/worker_edges.tcl flow/common.tcl)
 	$(call stage,5_5_cleanup,env STAGE_LOG=$(OUT)/logs/5_5_cleanup.log $(OPENROAD) flow/route_cleanup.tcl)
 
-$(OUT)/6_final.odb: $(call sha,$(OUT)/5_5_cleanup.odb flow/final.tcl flow/common.tcl)
+# Setup repair on the extracted routes, with buffering, in a session of its own
+$(OUT)/5_6_timing.odb: $(call sha,$(OUT)/5_5_cleanup.odb $(SDC_FUNC) flow/timing_eco.tcl flow/extract_spef.tcl flow/common.tcl)
+	$(call stage,5_6_timing,$(OPENROAD) flow/timing_eco.tcl)
+
+$(OUT)/6_final.odb: $(call sha,$(OUT)/5_6_timing.odb flow/final.tcl flow/common.tcl)
 	$(call stage,6_final,$(OPENROAD) flow/final.tcl)
 
 $(OUT)/6_final.gds: $(call sha,$(OUT)/6_final.odb flow/stream_gds.py)

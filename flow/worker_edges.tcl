@@ -1,23 +1,32 @@
 # ----------------------------------------------------------------------------
-# worker_edges.tcl    Cells off the detailed router's worker edges
+# worker_edges.tcl    Cells off the detailed router's first worker edges
 # ----------------------------------------------------------------------------
 #
-# The detailed router splits the block into workers of seven global-route
-# cells, and its iterations shift that grid by zero to six cells, so every
-# global-route cell line is a worker edge in some iteration. A pin that
-# reaches a few nanometres across such a line, with every access point on
-# the far side, stops the router with DRT-1231 (runs S and T: sdfrtp RESET_B
-# pins, 0.055 um across the line). Such cells move by one to six sites along
-# their row into free space, and their nets lose their wires, so that the
-# next detailed_route routes them again. A horizontal line cannot be left by
-# a move along the row, so only the vertical lines are cleared. Fillers must
-# be out of the rows beforehand.
+# The detailed router's first iteration splits the block into workers of
+# seven global-route cells. A pin that reaches a few nanometres across a
+# worker's edge, with every access point on the far side, stops the router
+# with DRT-1231 (run S: u_tracker.phase[11] and [12], 0.055 um into the box).
+# Such cells move by one to six sites along their row into free space, and
+# their nets lose their wires, so that the next detailed_route routes them
+# again. A horizontal edge cannot be left by a move along the row, so only
+# the vertical edges are cleared. Fillers must be out of the rows beforehand.
 
+set worker_gcells 7
 set worker_sliver 0.1
 
-# Vertical worker edges of every iteration
+# Vertical edges of the first iteration's workers
 proc worker_edges {} {
-  return [[[ord::get_db_block] getGCellGrid] getGridX]
+  global worker_gcells
+  set grid [[ord::get_db_block] getGCellGrid]
+  set edges {}
+  set index 0
+  foreach value [$grid getGridX] {
+    if {$index % $worker_gcells == 0} {
+      lappend edges $value
+    }
+    incr index
+  }
+  return $edges
 }
 
 # Pins of a cell at a given origin that a worker edge cuts with every access
@@ -46,10 +55,9 @@ proc cut_pins {inst origin_x edges} {
       lassign [$point getPoint] px py
       lappend xs [expr {$origin_x + $px}]
     }
-    set index [lsearch -integer -sorted -bisect $edges $low]
-    foreach edge [lrange $edges [expr {$index + 1}] end] {
-      if {$edge >= $high} {
-        break
+    foreach edge $edges {
+      if {$edge <= $low || $edge >= $high} {
+        continue
       }
       set below [expr {[tcl::mathfunc::max {*}$xs] < $edge}]
       set above [expr {[tcl::mathfunc::min {*}$xs] > $edge}]

@@ -62,9 +62,12 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "scan bypasses the reset synchronizers, and the tester holds rst_n through the shift"
 
+# Synthesis merges the registered core-enable levels of the capture side, the
+# estimator and the tracker into one flop, u_estimator.enable_previous, which
+# also feeds the receive-enable synchronizer in place of u_rx_capture.core_rx_enable
 [[crossing]]
 scheme = "synchroniser"
-from = ["chirp_toggle", "core_active", "core_enable", "enable_to_core", "result_ack", "result_req", "soft_core_reset", "soft_rx_reset", "u_chirp_ctrl.u_words_req_sync.d", "u_chirp_ctrl.words_ack", "u_rx_capture.core_rx_enable", "u_rx_capture.u_fifo0.g_read_pointer_sync[*].u_sync.d", "u_rx_capture.u_fifo0.g_write_pointer_sync[*].u_sync.d", "u_rx_capture.u_fifo1.g_read_pointer_sync[*].u_sync.d", "u_rx_capture.u_fifo1.g_write_pointer_sync[*].u_sync.d", "u_rx_capture.u_sync_run_state0.d", "u_rx_capture.u_sync_run_state1.d", "u_rx_capture.u_sync_run_state2.d", "u_rx_capture.u_sync_run_state3.d"]
+from = ["chirp_toggle", "core_active", "core_enable", "enable_to_core", "result_ack", "result_req", "soft_core_reset", "soft_rx_reset", "u_chirp_ctrl.u_words_req_sync.d", "u_chirp_ctrl.words_ack", "u_estimator.enable_previous", "u_rx_capture.u_fifo0.g_read_pointer_sync[*].u_sync.d", "u_rx_capture.u_fifo0.g_write_pointer_sync[*].u_sync.d", "u_rx_capture.u_fifo1.g_read_pointer_sync[*].u_sync.d", "u_rx_capture.u_fifo1.g_write_pointer_sync[*].u_sync.d", "u_rx_capture.u_sync_run_state0.d", "u_rx_capture.u_sync_run_state1.d", "u_rx_capture.u_sync_run_state2.d", "u_rx_capture.u_sync_run_state3.d"]
 reason = "single levels, toggles, handshake requests and acknowledges, and Gray-coded FIFO pointers, each into a two-flop csync_sync_bit"
 
 [[crossing]]
