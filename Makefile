@@ -308,7 +308,7 @@ check-stop-restart-bad: stop-xcheck
 	$(PYTHON) tests/cases/bad_stop_restart.py $(SIGNOFF_OUT) $(OUT)/bad_stop_restart
 	@if $(PYTHON) scripts/check_stop_restart.py $(OUT)/bad_stop_restart > $(OUT)/logs/bad_stop_restart.log 2>&1; then \
 	  cat $(OUT)/logs/bad_stop_restart.log; echo "check_stop_restart passed bad logs"; exit 1; fi
-	@grep -E "clk_adc stops .* 9 +FAIL|run length .* 50112 +FAIL" $(OUT)/logs/bad_stop_restart.log
+	@grep -E "clk_adc stops .* 9 +FAIL|sequence length .* 50112 +FAIL" $(OUT)/logs/bad_stop_restart.log
 	$(PYTHON) tests/cases/bad_stop_restart.py $(SIGNOFF_OUT) $(OUT)/bad_stop_resume resume
 	@if $(PYTHON) scripts/check_stop_restart.py $(OUT)/bad_stop_resume $(OUT)/stop_xcheck/run.log > $(OUT)/logs/bad_stop_resume.log 2>&1; then \
 	  cat $(OUT)/logs/bad_stop_resume.log; echo "check_stop_restart passed a resume beyond two intervals"; exit 1; fi

@@ -21,6 +21,7 @@ RESUME_LIMIT_CYCLES = int(2 * CHIRP_REF_CYCLES * REF_PERIOD_NS / CORE_PERIOD_NS)
 
 STOPS = re.compile(r"clock stops: clk_adc (\d+), hclk (\d+), clk_core (\d+)$")
 DONE = re.compile(r"test stop_restart done after (\d+) core cycles, (\d+) errors$")
+SEQUENCE = re.compile(r"stop and restart sequence done after (\d+) core cycles$")
 RESUMED = re.compile(r"estimates resumed (\d+) core cycles after the first chirp start, (\d+) after the restart$")
 STOP_LENGTH = re.compile(r"(clk_adc|hclk) stops for ([0-9.]+) ns$")
 CORE_PHASE = re.compile(r"pm_stop_req (?:rises|falls) ([0-9.]+) ns after a clk_core edge$")
@@ -109,9 +110,19 @@ for run in runs:
         continue
     lines = [line.rstrip() for line in log.read_text(errors="replace").splitlines()]
 
+    # The required sequence ends at its own line. The run goes on with single
+    # stop cases, whose stops and restarts are not part of the figures.
+    ends = [index for index, line in enumerate(lines) if SEQUENCE.search(line)]
+    if len(ends) != 1:
+        missing.append(f"{run}: {len(ends)} 'stop and restart sequence done' lines, expected one")
+        rows.append((run, "sequence end", "-", "missing", "FAIL"))
+        sequence = lines
+    else:
+        sequence = lines[:ends[0] + 1]
+
     # Stops of each clock; the testbench stops the core clock at the root gate
     # through the power manager's handshake, and the clk_core port runs on
-    stops = all_matches(STOPS, lines)
+    stops = all_matches(STOPS, sequence)
     if len(stops) != 1:
         missing.append(f"{run}: {len(stops)} 'clock stops' lines, expected one")
         rows.append((run, "clock stops", "-", "missing", "FAIL"))
@@ -121,17 +132,17 @@ for run in runs:
         for clock, least in STOPS_REQUIRED.items():
             judge(run, f"{clock} stops", f">= {least}", counts[clock], counts[clock] >= least)
 
-    # Run length
+    # Length of the required sequence, in a run that ended
     done = all_matches(DONE, lines)
     if len(done) != 1:
         missing.append(f"{run}: {len(done)} 'test stop_restart done' lines, expected one")
-        rows.append((run, "run length", "-", "missing", "FAIL"))
-    else:
-        cycles = int(done[0].group(1))
-        judge(run, "run length (core cycles)", f"< {CYCLE_LIMIT}", cycles, cycles < CYCLE_LIMIT)
+        rows.append((run, "run end", "-", "missing", "FAIL"))
+    if len(ends) == 1:
+        cycles = int(SEQUENCE.search(lines[ends[0]]).group(1))
+        judge(run, "sequence length (core cycles)", f"< {CYCLE_LIMIT}", cycles, cycles < CYCLE_LIMIT)
 
     # Estimates after each core restart
-    resumed = all_matches(RESUMED, lines)
+    resumed = all_matches(RESUMED, sequence)
     if not resumed or (counts and len(resumed) != counts["clk_core"]):
         missing.append(f"{run}: {len(resumed)} 'estimates resumed' lines for "
                        f"{counts.get('clk_core', '?')} core restarts")
@@ -145,9 +156,9 @@ for run in runs:
 
     # Random phase: every stop length or phase printed, and not all alike
     lengths = {"clk_adc": [], "hclk": []}
-    for match in all_matches(STOP_LENGTH, lines):
+    for match in all_matches(STOP_LENGTH, sequence):
         lengths[match.group(1)].append(float(match.group(2)))
-    phases = [float(match.group(1)) for match in all_matches(CORE_PHASE, lines)]
+    phases = [float(match.group(1)) for match in all_matches(CORE_PHASE, sequence)]
     spread = {"clk_adc stop lengths": (lengths["clk_adc"], counts.get("clk_adc")),
               "hclk stop lengths": (lengths["hclk"], counts.get("hclk")),
               "clk_core stop phases": (phases, 2 * counts["clk_core"] if counts else None)}
@@ -191,7 +202,7 @@ for run in runs:
         judge(run, "unknown outputs", "0", unknown[0].group(1),
               int(unknown[0].group(1)) == 0 and int(unknown[0].group(2)) > 0)
 
-    receive = all_matches(RECEIVE, lines)
+    receive = all_matches(RECEIVE, sequence)
     after_core = [int(match.group(1)) for match in receive if match.group(2) == "core"]
     after_adc = [int(match.group(1)) for match in receive if match.group(2) == "clk_adc"]
     if not counts or len(after_core) != counts["clk_core"] or not after_adc:

@@ -2365,7 +2365,7 @@ module grafton_csync_tb;
         break;
       end
     end
-    stop_series();
+    // The required sequence ends here; the stops that follow test single cases
     note($sformatf("clock stops: clk_adc %0d, hclk %0d, clk_core %0d", adc_stop_count, hclk_stop_count,
                    core_stop_count));
     if (adc_stop_count < 10 || hclk_stop_count < 10 || core_stop_count < 2) begin
@@ -2375,6 +2375,8 @@ module grafton_csync_tb;
       fail("no result for the chirp starting eight converter cycles after a clk_adc restart");
     end
     adc_receive_figure();
+    note($sformatf("stop and restart sequence done after %0d core cycles", core_cycle));
+    stop_series();
     readback_count = 0;
     readback_changed = 0;
     final_checks();

@@ -34,13 +34,13 @@ def alter(text, pattern, replacement, name):
 
 resume_line = r"(estimates resumed \d+ core cycles after the first chirp start, )\d+( after the restart)$"
 
-# Counts: the first run's log with nine clk_adc stops, a run of 50,112
-# cycles and a first resume one cycle over two intervals from the restart;
+# Counts: the first run's log with nine clk_adc stops, a stop and restart
+# sequence of 50,112 cycles and a first resume one cycle over two intervals from the restart;
 # the second run's log is left out.
 if case == "counts":
     text = logs[0].read_text()
     text = alter(text, r"clock stops: clk_adc \d+,", "clock stops: clk_adc 9,", logs[0].name)
-    text = alter(text, r"done after \d+ core cycles", "done after 50112 core cycles", logs[0].name)
+    text = alter(text, r"sequence done after \d+ core cycles", "sequence done after 50112 core cycles", logs[0].name)
     text = alter(text, resume_line, rf"\g<1>{RESUME_OVER}\g<2>", logs[0].name)
     (target / logs[0].name).write_text(text)
     print(f"bad_stop_restart: {logs[0].name} altered and {logs[1].name} left out in {target}")
