@@ -336,14 +336,17 @@ names the run that covers it.
        away (47 pins).
      - run S: signoff electrical lists no SRAM output
    * - L8
-     - The detailed router stops with DRT-1231 when a pin reaches a sliver (0.055 um) into one of its first
-       iteration's worker boxes, 48.3 um wide, while all its access points lie outside that box. The three
-       pins of the stops in runs R and S (``u_tracker.phase[11]``, ``phase[12]`` and
-       ``u_clock_ctrl.missed_pending[2]``, each a RESET_B) are such pins, and each retry routed the block
-       again.
+     - The detailed router stops with DRT-1231 when a pin reaches a sliver (0.055 um) into one of its
+       worker boxes, seven global-route cells wide, while all its access points lie outside that box. The
+       iterations shift the worker grid by zero to six cells, so every global-route cell line is such an
+       edge. The pins of the stops in runs R, S and T (``u_tracker.phase[11]``, ``phase[12]``,
+       ``u_clock_ctrl.missed_pending[2]`` and ``peak_bin0[3]``, each an ``sdfrtp`` RESET_B) are such pins,
+       and each retry routed the block again.
      - high
-     - Not fixed. Moving the cells off the edges before a route was tried on run S's antenna database: a
-       sliver of under 0.1 um with no access point beyond it matched 586 cells, of which 522 could move,
-       and 1,968 nets would be routed again.
-     - run S: the clean-up route stopped on ``phase[12]``, and its retry left 47 antenna nets
+     - Partly fixed. The antenna and clean-up stages move cells off the first iteration's edges
+       (flow/worker_edges.tcl), which left the stop of run T's antenna stage in the second optimization
+       iteration. Clearing every cell line (commit 8c7ec72) moved 3,456 cells and routed without a stop on a
+       copy of run T's repair-round database, and is not in the flow of release 1.4.
+     - run T: the antenna stage stopped once, at ``peak_bin0[3]``, and left 8 antenna nets; the clean-up
+       stage found only li1 notches and did not route
 

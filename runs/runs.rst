@@ -240,3 +240,33 @@ area without the macros.
      - 0 (router)
      - 454,387 (synthesis)
      - routing.rst
+   * - trial, cells moved off every global-route cell line before a route, on run T's repair round
+     - ff71b85 / 8c7ec72
+     - route of 10,572 nets without a stop, 0 violations; no sign-off run
+     -
+     -
+     -
+     -
+     - 0 (router)
+     - 448,802 (floorplan)
+     - routing.rst
+   * - T before the timing ECO
+     - ff71b85 / 7a67734
+     - antenna stage after a stop on DRT-1231, 8 antenna nets; clean-up without route; GDS; views; sign-off run, whose crossings failed before the list named the merged enable flop
+     - -0.070 (sign-off)
+     - -0.070
+     - met (sign-off)
+     - 0
+     - 0 (router and drc deck)
+     - 448,802 (floorplan)
+     - routing.rst
+   * - T, enable, reset and stop fixes, worker edges, timing ECO (release 1.4)
+     - ff71b85 / 8620938
+     - timing ECO on the copied build folder; GDS; views; sign-off run; own checks
+     - +0.037 (sign-off)
+     - 0.000
+     - +0.034 (sign-off, ff)
+     - 0
+     - 0 (router and drc deck)
+     - 448,802 (floorplan)
+     - routing.rst

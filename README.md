@@ -11,56 +11,66 @@ notes with the pin order are in doc/integration.rst.
 
 ![Routed block](runs/grafton_csync_routed.png)
 
-The block after run S (runs/routing.rst): the SRAM ring around the transform engine, the receive, estimator,
+The block after run T (runs/routing.rst): the SRAM ring around the transform engine, the receive, estimator,
 tracker and register-file column on the west side, the converter, chirp and AHB pins packed under that column
 on the south edge, and the core clock's root under its pins on the north edge.
 
 ## Status
 
-The design is **not signed off**. Release 1.3 is the routed block of run S (runs/routing.rst), with the RTL of
-commit 48b5b6e and the flow of commit fa0ac1d. It was built by one `make signoff NUM_THREADS=7` in an empty
-build folder, and every stage ran once. Its recorded sign-off run (runs/signoff.csv), made on commit 2e05113
-once the pending list had lost its setup and clock slew rows, gives SIGNOFF OPEN, with 26 checks passed and
-antenna and electrical open, each in signoff/pending: 47 antenna nets, 10 slew pins on three nets and one
-capacitance pin at ss. Setup, hold, recovery, removal and clock pin slew pass. Of the own checks, every one
-passes except the insertion delay of clk_core (5.213 ns) and hclk (3.586 ns) at ss; clk_core's skew passes
-with 0.556 ns. Release 1.2 (run R) keeps its record in runs/routing.rst and its runs/signoff.csv in commit
-f944722. Rows of the following table that name run S come from run S. The others come from earlier runs and
-were not measured again.
+The design is **not signed off**. Release 1.4 is the routed block of run T (runs/routing.rst), with the RTL of
+commit ff71b85 (the enable, reset and stop fixes of runs/bench.rst) and the flow of commit 8620938, whose
+stages up to the clean-up are those of commit 7a67734. Its sign-off run, made by `make signoff
+NUM_THREADS=8` on commit 8620938 (runs/signoff.csv), gives SIGNOFF OPEN, with 27 checks passed and antenna
+and electrical open, each in signoff/pending: 8 antenna nets, 9 slew pins at ss and 2 at tt, and one
+capacitance pin at ss. Setup, hold, recovery, removal and clock pin slew pass. Of the own checks, the clock
+skew and insertion delay of clk_core and the insertion delay of hclk miss, and the estimates-resume figure
+misses in its worst case, which the testbench does not reach; each is in signoff/pending. Release 1.3 (run S)
+keeps its record in runs/routing.rst and its runs/signoff.csv in commit 4dc745e. Rows of the following table
+that name run T come from run T. The others come from earlier runs and were not measured again.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock at ss_100C_1v60 with 5% OCV | 13.333 ns, setup met | met; WNS +0.024 ns, ``u_estimator.state[2]`` into ``u_clock_ctrl.missed_pending[11]`` | signoff run, run S |
-| Hold at ss, tt and ff | met in both modes | met; worst +0.288 ns at ss, +0.128 ns at tt and +0.046 ns at ff in func, +0.218, +0.099 and +0.055 ns in shift | signoff run, run S |
-| Clock skew per domain | 0.6 ns at ss and ff | met; clk_core 0.556 ns at ss, every other domain and corner lower | scripts/clock_skew.py, run S |
-| Insertion delay per domain | 3.5 ns at ss and ff | clk_core 5.213 ns and hclk 3.586 ns at ss in run S; lowest clk_core 4.686 ns and hclk 3.517 ns in run P (pending); clk_adc and clk_ref pass, every domain passes at ff | scripts/clock_skew.py, runs S and P |
-| Clock pin slew | 150 ps at tt | met; worst 119.42 ps, ``u_clock_ctrl.u_reset_ref.stage2`` | signoff run, run S |
-| Recovery and removal, every reset | met at ss and ff | met; worst recovery +2.622 ns (core, ss), worst removal +0.121 ns (clk_ref, ff) | scripts/reset_timing.py, run S |
-| Core reset release | within one 13.333 ns cycle at ss and ff | met, with 2.622 ns of recovery slack at ss and 8.854 ns at ff | scripts/reset_timing.py, run S |
-| Starting utilization | 45% | 45.1% at floorplan (every instance over the core), 46.2% after placement | check_floorplan, run S |
+| Clock at ss_100C_1v60 with 5% OCV | 13.333 ns, setup met | met; WNS +0.037 ns, ``u_dechirp_mixer.second`` into ``mix_i0[15]`` (-0.070 ns before the timing ECO stage) | signoff run, run T |
+| Hold at ss, tt and ff | met in both modes | met; worst +0.208 ns at ss, +0.057 ns at tt and +0.034 ns at ff in func, +0.251, +0.057 and +0.040 ns in shift | signoff run, run T |
+| Clock skew per domain | 0.6 ns at ss and ff | clk_core 0.882 ns at ss in run T (pending; run S met it with 0.556 ns); every other domain and corner met | scripts/clock_skew.py, run T |
+| Insertion delay per domain | 3.5 ns at ss and ff | clk_core 5.325 ns and hclk 3.629 ns at ss in run T; lowest clk_core 4.686 ns and hclk 3.517 ns in run P (pending); clk_adc and clk_ref pass, every domain passes at ff | scripts/clock_skew.py, runs T and P |
+| Clock pin slew | 150 ps at tt | met; worst 117.41 ps, ``u_estimator.cordic_x[18]`` | signoff run, run T |
+| Recovery and removal, every reset | met at ss and ff | met; worst recovery +2.313 ns (core, ss), worst removal +0.089 ns (clk_ref, ff) | scripts/reset_timing.py, run T |
+| Core reset release | within one 13.333 ns cycle at ss and ff | met, with 2.313 ns of recovery slack at ss and 8.706 ns at ff | scripts/reset_timing.py, run T |
+| Starting utilization | 45% | 45.0% at floorplan (every instance over the core), 46.1% after placement | check_floorplan, run T |
 | Outline | about 1.5:1, long side south; 4.4 to 4.6 mm2 | die 2,617.40 x 1,754.40 um (4.59 mm2), core 2,597.16 x 1,732.64 um | run N |
-| Routing | no overflow, no violation, met1 to met5 | no overflow, 0 router violations, drc deck 0, lvs pass, met1 to met5 | signoff run, run S |
-| Antenna | no net over the rule | 47 nets (pending) | signoff run, run S |
-| Static IR drop | 3% per rail | 0.36% on VPWR (6.48 mV) and 0.34% on VGND, fed at all 254 strap ends (estimate: the SRAMs' power is assumed) | signoff run of the power and IR checks, run N |
-| Electrical (slew, capacitance, fanout) | within the library limits in both modes | 10 pins over the slew limit at ss on three nets (worst 1.513 ns), one pin over its capacitance limit at ss (pending); tt and ff pass | signoff run, run S |
-| Clock stop and restart | no unknown output | none at 41,302 edges across 24 stops (four-state) | scripts/stop_xcheck.sh on the synthesized netlist |
-| Stop and restart run | 10 clk_adc and hclk stops, 2 clk_core stops in under 50,000 cycles; no lost or repeated sample; data within 10 clk_adc cycles | 30 of 30 figures pass: 16 clk_adc, 13 hclk and 2 clk_core stops in 48,927 cycles, none lost or repeated, data within 8 cycles | scripts/check_stop_restart.py on the testbench's stop_restart run |
-| Update latency | at most 6,000 core cycles | 4,786 | testbench workload |
-| Missed chirps in the workload | 0 | 0 | testbench workload |
-| Estimates resume after a core restart | within 2 intervals of the restart | not met in the worst case (pending): up to 2.49 + 12W/7,500 intervals (2.67 at W = 110) after a restart just after a chirp start; the bench's restarts measure 13,596 to 14,523 core cycles (1.81 to 1.94 intervals) at W = 16 | scripts/check_stop_restart.py on the testbench's stop_restart runs, commit ff71b85 |
-| No unknown output after reset | none | none in 45,595 clock edges with the core idle | scripts/reset_xcheck.sh on the synthesized netlist |
-| Scan shift | every chain | 16 chains, 6,221 flops, each scan_out equal to its scan_in delayed by the chain length | flow/scan_shift.py on the final netlist, run S |
-| Cells | about 36,000 (limit 72,000) | 59,059 synthesized, 69,029 placed in the final netlist | signoff run, run S |
-| Coverage | 90% of lines and branches | 98.892% of lines, 98.281% of branches | signoff run, run S |
-| Mutants | 85% of all, 70% of control | 27 of 30, 20 of 20 | signoff run, run S |
-| Hand-off views | every view read back | GDS, LEF, three Liberty models, two netlists, three SPEF and six SDC read back | make views, run S |
+| Routing | no overflow, no violation, met1 to met5 | no overflow, 0 router violations, drc deck 0, lvs pass, met1 to met5 | signoff run, run T |
+| Antenna | no net over the rule | 8 nets (pending) | signoff run, run T |
+| Static IR drop | 3% per rail | 0.35% (6.33 mV), fed at all 254 strap ends (estimate: the SRAMs' power is assumed) | signoff run, run T |
+| Electrical (slew, capacitance, fanout) | within the library limits in both modes | 9 pins over the slew limit at ss (worst 1.784 ns) and 2 at tt (1.112 ns), one pin over its capacitance limit at ss (pending); ff passes | signoff run, run T |
+| Clock stop and restart | no unknown output | none at 41,302 edges across 24 stops (four-state) | scripts/stop_xcheck.sh on the synthesized netlist, run T |
+| Stop and restart run | 10 clk_adc and hclk stops, 2 clk_core stops in under 50,000 cycles; no lost or repeated sample; data within 10 clk_adc cycles | 30 of 30 figures pass: 16 clk_adc, 13 hclk and 2 clk_core stops in a sequence of 48,820 cycles, none lost or repeated, data within 8 cycles | scripts/check_stop_restart.py on the testbench's stop_restart runs, run T |
+| Update latency | at most 6,000 core cycles | 4,786 (5,322 in the buffer_miss run) | testbench workload, run T |
+| Missed chirps in the workload | 0 | 0 | testbench workload, run T |
+| Estimates resume after a core restart | within 2 intervals of the restart | not met in the worst case (pending): up to 2.49 + 12W/7,500 intervals (2.67 at W = 110) after a restart just after a chirp start; the bench's restarts measure 13,596 to 14,523 core cycles (1.81 to 1.94 intervals) at W = 16 | scripts/check_stop_restart.py on the testbench's stop_restart runs, run T |
+| No unknown output after reset | none | none in 45,595 clock edges with the core idle | scripts/reset_xcheck.sh on the synthesized netlist, run T |
+| Scan shift | every chain | 16 chains, 6,231 flops, each scan_out equal to its scan_in delayed by the chain length | flow/scan_shift.py on the final netlist, run T |
+| Cells | about 36,000 (limit 72,000) | 58,019 synthesized, 68,632 placed in the final netlist | signoff run, run T |
+| Coverage | 90% of lines and branches | 98.906% of lines, 98.308% of branches | signoff run, run T |
+| Mutants | 85% of all, 70% of control | 28 of 30, 20 of 20 | signoff run, run T |
+| Hand-off views | every view read back | GDS, LEF, three Liberty models, two netlists, three SPEF and six SDC read back | make views, run T |
 
-Releases 1.1 to 1.3 carry two changes that release 1.0 does not contain: the tracker keeps each frame's
+Releases 1.1 to 1.4 carry two changes that release 1.0 does not contain: the tracker keeps each frame's
 offset, first sample index and latency until its result is posted (design review, row C7), and the core
-clock's unit gates hang on a planned trunk of ``clkbuf_16`` (specification, section 4.3). Releases 1.2 and
-1.3 also pack only the clock controller's flops into the clock root box (design review, row L1). Release 1.3
+clock's unit gates hang on a planned trunk of ``clkbuf_16`` (specification, section 4.3). Releases 1.2 to
+1.4 also pack only the clock controller's flops into the clock root box (design review, row L1). Release 1.3
 adds the event gate's driver, the far sinks' copies of their leaf buffers, the SRAM output buffers and the
-checked clean-up route (design review, rows L4 to L7).
+checked clean-up route (design review, rows L4 to L7). Release 1.4 carries the RTL of the enable, reset and
+stop fixes (runs/bench.rst), moves cells off the router's first worker edges before the antenna and clean-up
+routes, leaves li1 notches to the sign-off deck, and repairs setup once more in a timing ECO stage on the
+routed block (flow/timing_eco.tcl).
+
+To rebuild release 1.4, run `make signoff NUM_THREADS=8` in an empty build folder on commit 8620938 or
+later, in a checkout beside the locked limits. Run T itself was built in three steps (runs/routing.rst): the
+stages up to the repair round on commit ff71b85, the antenna and clean-up stages on commit 7a67734, and the
+timing ECO, final stages, views, sign-off and own checks on commit 8620938 in a copy of that build folder.
+Its stages took about 3 h 45 min at 8 threads: global placement 34 minutes, detailed routing 26, the repair
+round 26, the antenna stage 57, the timing ECO 7, the views 8 and the sign-off run 32.
 
 ### Release 1.0
 
@@ -81,9 +91,12 @@ Known open points, each found by a test, a probe or reading:
 
 - Neither the core clock nor hclk meets 3.5 ns of insertion delay at ss. Three structures were tried: the
   stock tree (run L, 7.259 ns), the tree builder with the root cells under the pin and the groups balanced
-  (run N, 6.738 ns, skew 1.294 ns), and a planned trunk of ``clkbuf_16`` to the unit gates (runs O to S, 4.686
-  to 5.362 ns; run S 5.213 ns with 0.556 ns of skew). The latest sinks lie under the widest unit gates, whose
-  leaf trees take 2.1 to 2.3 ns, and the group balancing lifts the other groups to them (runs/routing.rst).
+  (run N, 6.738 ns, skew 1.294 ns), and a planned trunk of ``clkbuf_16`` to the unit gates (runs O to T, 4.686
+  to 5.362 ns; run T 5.325 ns). The latest sinks lie under the widest unit gates, whose leaf trees take 2.1 to
+  2.3 ns, and the group balancing lifts the other groups to them (runs/routing.rst).
+- The core clock's skew at ss is 0.882 ns in release 1.4, against 0.6 ns. The same tree flow gave 0.556 ns
+  on run S's placement; on run T's, whose global placement ended short of its congestion target, the group
+  balancing already left 0.636 ns of spread at placement.
 - Setup misses by 0.168 ns at ss on 14 endpoints of the dechirp mixer in release 1.0: the root gate drives 256
   fF with 1.16 ns of slew before the first tree buffer, so those launches come 1.03 ns after their captures.
 - The repair round leaves 137 nets over the antenna rule. A second round of diodes, with the other wires kept
@@ -94,15 +107,29 @@ Known open points, each found by a test, a probe or reading:
   so a rebuild at 8 threads throughout gives a slightly different database.
 - Up to release 1.1 the flow's own stage reports after routing timed pin loads only (setup +2.680 ns on run P's
   final database, where sign-off read -0.143 ns); since commit 639044d they read the extracted wires back.
-- The detailed router stops with DRT-1231 where a pin reaches 0.055 um into one of its first iteration's
-  worker boxes (48.3 um wide) with all its access points outside it. The stage then routes again, but the
-  second attempt routes every net and keeps the stopped attempt's violations as stale markers. In run S the
-  antenna stage's first route stopped so, and so did the clean-up route, which one real violation had started:
-  antenna nets went from 9 to 47, and setup from +0.093 ns (the stage's read before its fifth round) to
-  +0.024 ns. Moving the cells off the worker edges before the clean-up route was tried on a copy of run S's
-  database (18 antenna nets, setup +0.095 ns, no stop), but is not part of the flow (design review, row L8).
-- The antenna stage leaves nets over the rule whose pins already had a diode from an earlier round (run S: 9
-  after six rounds), and it repairs slew on the routes by resizing only: three nets miss the slew limit at ss.
+- The detailed router stops with DRT-1231 where a pin reaches 0.055 um into one of its worker boxes (seven
+  global-route cells) with all its access points outside it, and its iterations shift the worker grid, so
+  every global-route cell line can be such an edge. The stage then routes again, and the second attempt
+  routes every net. The flow moves cells off the first iteration's edges only, and run T's antenna stage
+  still stopped once, in the second optimization iteration. Clearing every line (commit 8c7ec72) routed
+  without a stop on a copy of run T's repair-round database, but is not in the flow (design review, row L8).
+- The antenna stage leaves nets over the rule (run T: 8 after six rounds), and it repairs slew on the routes
+  by resizing only: in run T one SRAM input net misses the slew limit at ss and tt and its driver the
+  capacitance limit, and six other pins miss the slew limit at ss by 0.01 to 0.16 ns.
+- The clean-up stage does not route for li1 notches (NS Metal) that ``drt::check_drc`` lists, since the
+  router neither reports nor removes them (runs/routing.rst); the sign-off DRC deck judges them, and passed
+  run T.
+- The timing ECO stage reads parasitics that another session extracted: extraction in the session of a
+  later detailed route made the router refuse untouched wires as non-orthogonal (DRT-1010), for a reason
+  not found.
+- Synthesis merges the registered core-enable levels of the capture side, the estimator and the tracker into
+  ``u_estimator.enable_previous``, and the crossing list names that flop, so a synthesis that keeps another
+  of them fails the crossings check until the list follows.
+- The tests of the enable, reset and stop fixes leave weaknesses, listed in runs/bench.rst: the identifier's
+  wrap is not modelled, a chirp within about 8 core cycles of the zero-word boundary passes with either
+  words, and the stop at a window's end was timed on the old RTL.
+- A chirp that starts within about 48 core cycles after the core sees ENABLE rise, or after a core-reset
+  release, finds no replica set and is counted missed (specification, section 2.7).
 - The clean-up stage trusts ``drt::check_drc``; the check was seen to find 25 violations on a copy with one
   routed cell moved, and none on run R's antenna database, whose router report listed 1,323.
 - A pin swap on a routed database is routed again only since commit 6569fdd: run Q's antenna stage swapped
@@ -128,8 +155,9 @@ Known open points, each found by a test, a probe or reading:
 - The testbench runs in Verilator's two-state simulation. The four-state runs in Icarus
   (scripts/reset_xcheck.sh and scripts/stop_xcheck.sh) cover reset with the core idle and a clock stop and
   restart, on the synthesized netlist, not the whole workload.
-- Global placement of the 4.6 mm2 outline takes about 22 minutes at 8 threads. CI runs `make test` beside it
-  on the other cores; the last CI on record took 2,064 s, against an aim of 20 minutes.
+- Global placement of the 4.6 mm2 outline takes 22 to 34 minutes at 8 threads (run T spent most of its
+  iterations in routability mode). CI runs `make test` beside it on the other cores; the last CI on record
+  took 1,892 s, against an aim of 20 minutes.
 - The scan inputs' port buffers are inserted at their pins but move in global placement, and four of them
   miss the slew limit at ss.
 - Synthesis grew by 7,450 cells when the estimator's root step was pipelined: ABC's delay mapping turned full
