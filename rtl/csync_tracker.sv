@@ -20,6 +20,7 @@ module csync_tracker
   input  logic           chirp_abort,
   input  logic           buffer_miss,
   input  logic           replica_miss,
+  input  logic [1:0]     event_id,
   input  logic [3:0]     first_offset,
   input  logic [31:0]    first_sample_index,
   input  logic [15:0]    dropped_count,
@@ -73,6 +74,9 @@ module csync_tracker
   logic [31:0] phase;
   logic [31:0] frequency_word;
   logic [1:0]  identifier;
+  logic [1:0]  identifier_next;
+  logic [1:0]  posted_id;
+  logic [1:0]  posted_id_previous;
 
   // Replica set
   logic [1:0]  replica_id;
@@ -97,7 +101,9 @@ module csync_tracker
   // --------------------------------------------------------------------------
 
   // Both acknowledges read high after reset, so a post waits until the far
-  // side has dropped a request that the reset may have cut short.
+  // side has dropped a request that the reset may have cut short. The words
+  // handshake is reset by rst_n only, as chirp control is: a core reset does
+  // not cut a words post, so every post that starts reaches chirp control.
   logic words_ack_sync;
   logic result_ack_sync;
 
@@ -105,7 +111,7 @@ module csync_tracker
     .RESET_VALUE (1'b1)
   ) u_words_ack_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (rst_free_n),
     .d     (words_ack),
     .q     (words_ack_sync)
   );
@@ -500,13 +506,43 @@ module csync_tracker
   // that still carries earlier words finds a set.
   assign replica_clear = enable_rise | init_start;
 
-  // The identifier survives a core reset, as chirp control's words do, so
-  // an identifier issued after the reset is not one that chirp control holds.
+  // Chirp control applies the identifier of the last event that the core
+  // has seen, or that of a post which it took after that event; it may hold
+  // the last post as its pending words, and the last post may still be in
+  // flight. Posts are serial and never cut, so only the identifiers of the
+  // last event and of the last two posts can reach the NCO before the words
+  // of a new set do. A new set takes the first identifier after the current
+  // one that is none of these three; of four values one is always free.
+  function automatic logic held_identifier(input logic [1:0] candidate);
+    return (candidate == event_id) | (candidate == posted_id) | (candidate == posted_id_previous);
+  endfunction
+
+  always_comb begin
+    identifier_next = identifier;
+    for (int k = 3; k >= 1; k--) begin
+      if (!held_identifier(identifier + 2'(k))) begin
+        identifier_next = identifier + 2'(k);
+      end
+    end
+  end
+
+  // The identifier and the posted identifiers survive a core reset, as
+  // chirp control's words do.
   always_ff @(posedge clk or negedge rst_free_n) begin
     if (!rst_free_n) begin
       identifier <= '0;
     end else if (set_done) begin
-      identifier <= identifier + 2'd1;
+      identifier <= identifier_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_free_n) begin
+    if (!rst_free_n) begin
+      posted_id          <= '0;
+      posted_id_previous <= '0;
+    end else if (words_post) begin
+      posted_id          <= identifier;
+      posted_id_previous <= posted_id;
     end
   end
 
@@ -734,8 +770,8 @@ module csync_tracker
   // Handshake to chirp control
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_free_n) begin
+    if (!rst_free_n) begin
       words_req <= 1'b0;
     end else if (words_post) begin
       words_req <= 1'b1;

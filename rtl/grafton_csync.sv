@@ -473,6 +473,7 @@ module grafton_csync
     .chirp_abort          (chirp_abort),
     .buffer_miss          (buffer_miss),
     .replica_miss         (replica_miss),
+    .event_id             (event_id),
     .first_offset         (first_offset),
     .first_sample_index   (first_sample_index),
     .dropped_count        (dropped_count),
