@@ -587,7 +587,7 @@ module grafton_csync_tb;
     longint      end_core;
   } transfer_t;
 
-  localparam int TRANSFER_LIMIT = 64;
+  localparam int TRANSFER_LIMIT = 128;
 
   transfer_t transfers [0:TRANSFER_LIMIT-1];
   int        transfer_count = 0;
@@ -720,6 +720,10 @@ module grafton_csync_tb;
 
   function automatic void queue_transfer(input bit write, input logic [11:0] address,
                                          input logic [31:0] wdata, input logic [2:0] size);
+    if (transfer_count >= TRANSFER_LIMIT) begin
+      fail($sformatf("more than %0d transfers queued for one bus run", TRANSFER_LIMIT));
+      return;
+    end
     transfers[transfer_count] = '{write: write, address: address, wdata: wdata, size: size,
                                   rdata: 32'h0, error: 1'b0, end_core: 0};
     transfer_count = transfer_count + 1;
@@ -2823,6 +2827,8 @@ module grafton_csync_tb;
     wait_results(2, 20000);
     core_reset_before_chirp(refused);
     first_estimate_after_restart(refused + 1, "core reset");
+    cut_posts_before_chirp(refused);
+    first_estimate_after_restart(refused + 1, "fourth core reset");
 
     disable_during_transform();
     enable_before_chirp(RESTART_F_START, refused);
@@ -2898,6 +2904,81 @@ module grafton_csync_tb;
     control_write_before_chirp(CTRL_ENABLE, chirp_ns, lead, RESET_RISE_DELAY);
     mark_boundary(1'b1, 1'b1, presented, 8, 12);
     expect_refused(refused, "core reset release");
+  endtask
+
+  // Three core resets of about the minimum length, 3 us after a chirp start
+  // that applied tracked words, each written 27 hclk cycles after the write
+  // that released the one before, so that it reaches the tracker in the
+  // words post of the start sequence that the release began. A fourth core
+  // reset is released so that the core's enable rise comes cut_lead core
+  // cycles (40 by default) before the next chirp's event: the start sequence
+  // hands the NCO the zero-word set just before that event, and chirp control
+  // takes the zero words just after it. Each start sequence takes a new
+  // identifier, so the fourth would come round to the one of the tracked
+  // words if identifiers were issued in turn. The chirp still carries the
+  // tracked words and must be refused and counted missed.
+  int cut_lead = 40;
+  int cut_count = 3;
+  int cut_reads = 26;
+  int cut_wait_chirps = 5;
+
+  // The loops here run on variables, not constants, so that Verilator does
+  // not unroll them into the initial block's coroutine.
+  task automatic cut_posts_before_chirp(output int refused);
+    int  tracked;
+    int  count;
+    int  cut;
+    int  index;
+    real chirp_ns;
+
+    tracked = -1;
+    count = 0;
+    while (count < cut_wait_chirps && tracked < 0) begin
+      wait_chirps(chirp_count + 1);
+      if (chirps[chirps.size() - 1].fine != 8'h0 || chirps[chirps.size() - 1].phase != 16'h0) begin
+        tracked = chirps.size() - 1;
+      end
+      count = count + 1;
+    end
+    if (tracked < 0) begin
+      fail("no chirp applied tracked words within five chirps of the restart: the test missed its set-up");
+      refused = int'(chirp_count);
+      return;
+    end
+    #3000;
+    note($sformatf("three core resets 27 hclk cycles apart, 3 us after chirp %0d with fine %h freq %h phase %h",
+                   tracked, chirps[tracked].fine, chirps[tracked].frequency, chirps[tracked].phase));
+    bus_acquire();
+    transfer_count = 0;
+    cut = 0;
+    while (cut < cut_count) begin
+      queue_transfer(1'b1, REG_CTRL, CTRL_ENABLE | CTRL_CORE_RESET, 3'd2);
+      queue_transfer(1'b0, REG_STATUS, 32'h0, 3'd2);
+      queue_transfer(1'b0, REG_STATUS, 32'h0, 3'd2);
+      queue_transfer(1'b1, REG_CTRL, CTRL_ENABLE, 3'd2);
+      index = 0;
+      while (index < cut_reads) begin
+        queue_transfer(1'b0, REG_STATUS, 32'h0, 3'd2);
+        index = index + 1;
+      end
+      cut = cut + 1;
+    end
+    queue_transfer(1'b1, REG_CTRL, CTRL_ENABLE | CTRL_CORE_RESET, 3'd2);
+    bus_run();
+    bus_release();
+    index = 0;
+    while (index < transfer_count) begin
+      if (transfers[index].error) begin
+        fail($sformatf("access %0d of the cut-post resets got ERROR", index));
+      end
+      index = index + 1;
+    end
+    chirp_ns = next_chirp_ns();
+    #(chirp_ns - 800.0 - $realtime);
+    note($sformatf("fourth core reset released, its enable rise %0d core cycles before a chirp event", cut_lead));
+    control_write_before_chirp(CTRL_ENABLE, chirp_ns, cut_lead, RESET_RISE_DELAY);
+    mark_boundary(1'b1, 1'b1, presented, 8, 12);
+    expect_refused(refused, "fourth core reset release");
   endtask
 
   // The first chirp captured after a restart carries the zero words, and its
@@ -3857,6 +3938,7 @@ module grafton_csync_tb;
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("seed=%d", seed));
     large_step = $test$plusargs("large_step");
+    void'($value$plusargs("cut_lead=%d", cut_lead));
     void'($value$plusargs("sweep_start=%d", sweep_start));
     if ($value$plusargs("period_ns=%f", period_option)) begin
       core_period = period_option;
@@ -3874,7 +3956,9 @@ module grafton_csync_tb;
       watchdog_ns = 3400000.0;
     end else if (test_name == "review_window") begin
       watchdog_ns = 4600000.0;
-    end else if (test_name == "resets" || test_name == "stop_restart") begin
+    end else if (test_name == "resets") begin
+      watchdog_ns = 2200000.0;
+    end else if (test_name == "stop_restart") begin
       watchdog_ns = 1400000.0;
     end else if (test_name == "reset_min") begin
       watchdog_ns = 1600000.0;
