@@ -3939,6 +3939,7 @@ module grafton_csync_tb;
     void'($value$plusargs("seed=%d", seed));
     large_step = $test$plusargs("large_step");
     void'($value$plusargs("cut_lead=%d", cut_lead));
+    void'($value$plusargs("cut_reads=%d", cut_reads));
     void'($value$plusargs("sweep_start=%d", sweep_start));
     if ($value$plusargs("period_ns=%f", period_option)) begin
       core_period = period_option;
