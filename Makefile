@@ -157,7 +157,11 @@ $(OUT)/5_5_cleanup.odb: $(call sha,$(OUT)/5_4_antenna.odb flow/route_cleanup.tcl
 $(OUT)/5_6_timing.odb: $(call sha,$(OUT)/5_5_cleanup.odb $(SDC_FUNC) flow/timing_eco.tcl flow/extract_spef.tcl flow/common.tcl)
 	$(call stage,5_6_timing,$(OPENROAD) flow/timing_eco.tcl)
 
-$(OUT)/6_final.odb: $(call sha,$(OUT)/5_6_timing.odb flow/final.tcl flow/common.tcl)
+# Hold repair at the fast corner alone, in a session of its own
+$(OUT)/5_7_hold.odb: $(call sha,$(OUT)/5_6_timing.odb $(SDC_FUNC) flow/hold_eco.tcl flow/extract_spef.tcl flow/common.tcl)
+	$(call stage,5_7_hold,env STAGE_LOG=$(OUT)/logs/5_7_hold.log $(OPENROAD) flow/hold_eco.tcl)
+
+$(OUT)/6_final.odb: $(call sha,$(OUT)/5_7_hold.odb flow/final.tcl flow/common.tcl)
 	$(call stage,6_final,$(OPENROAD) flow/final.tcl)
 
 $(OUT)/6_final.gds: $(call sha,$(OUT)/6_final.odb flow/stream_gds.py)

@@ -5,7 +5,7 @@
 source $::env(FLOW_SCRIPTS)/common.tcl
 
 read_physical_views
-read_db $out/5_6_timing.odb
+read_db $out/5_7_hold.odb
 
 write_stage 6_final
 write_def $out/6_final.def
