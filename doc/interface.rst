@@ -338,9 +338,13 @@ The outcome wherever two requests meet on one address or resource is given in th
      - Refused with ERROR whenever the core is enabled, pending or active (section 5).
    * - ``rst_n`` against an AHB transfer
      - The transfer has no effect; the first transfer after the hclk reset is released is taken normally.
-   * - CTRL.CORE_RESET against a words transfer to chirp control or a result transfer to hclk
-     - The far side keeps either the old or the new words or results, never a mixture; held data are not
-       reset, and the core's request restarts low and waits for the acknowledge to fall.
+   * - CTRL.CORE_RESET against a words transfer to chirp control
+     - The transfer completes: its request, acknowledge and held words are reset by ``rst_n`` only. Chirp
+       control applies the words at its next chirp start; no replica set carries their identifier after the
+       reset, so a chirp with them is refused and counted missed until the zero words apply.
+   * - CTRL.CORE_RESET against a result transfer to hclk
+     - The register file keeps either the old or the new results, never a mixture; held data are not reset,
+       and the core's request restarts low and waits for the acknowledge to fall.
    * - CTRL.RX_RESET against a capture
      - The window is abandoned and the chirp counted missed.
    * - ``pm_stop_req`` against a capture

@@ -231,14 +231,25 @@ Each chirp-start event carries the 2-bit identifier of the words that chirp cont
 holds a current and a next replica set, each with its identifier and a valid flag. A set handed over by the
 tracker becomes the next set, which becomes current at the first event that carries its identifier. The
 current set stays for events with its own identifier. A chirp whose identifier matches neither set gets no
-replica, is not captured and is counted missed, and the current set is then dropped. The identifier counter
-is reset by ``rst_n`` only, as chirp control is, and not by a core reset, so an identifier issued after a
-core reset is never one that chirp control still holds.
+replica, is not captured and is counted missed, and the current set is then dropped.
+
+A new set never takes an identifier that chirp control may still apply to a chirp. The words handshake and
+the identifiers are reset by ``rst_n`` only, as chirp control is, so a core reset does not cut a words post:
+every post that starts reaches chirp control, one at a time. Chirp control therefore holds the identifier of
+the last chirp-start event that the core has seen, or that of one of the last two posts, which it may hold
+as pending words, may have applied since that event, or may not have taken yet. The tracker keeps the
+identifiers of its last two posts and reads that of the last event, and a new set takes the first
+identifier, counting on from the current one through all four values, that is none of these; one is always
+free.
+Without a core reset or enable in between, this is the next identifier in turn. So after any number of core
+resets, each cutting a start sequence before or after its set was handed over, the identifier issued is never
+one that chirp control still holds.
 
 At every ENABLE rise that the core sees the tracker clears its loop state and empties both replica sets. The
 release of a core reset while ENABLE is set counts as such a rise. After a start sequence of about 36 core
 cycles the tracker hands the NCO the set of ``F_START`` with zero words and posts zero words (``S``, ``f``,
-``FW`` and ``P`` all 0) to chirp control under a new identifier, whether or not tracking is enabled. Chirp
+``FW`` and ``P`` all 0) to chirp control under a new identifier, whether or not tracking is enabled; a post
+still in flight from before a core reset completes first. Chirp
 control applies them at the next chirp start, so ``chirp_fine``, ``chirp_freq`` and ``chirp_phase`` return to
 zero at that chirp, and the replica of that chirp and the ones after it is the zero-word set until the loop
 posts new words. A chirp that starts between the enable and the application of the zero words still carries
@@ -420,7 +431,7 @@ Reset                Effect                                                     
 CTRL.CORE_RESET      core pipeline, window, NCO, decimator, engine, estimator,     4 clk_core cycles after
                      tracker state and result counts; a run boundary (stale FIFO   its synchronization (a
                      entries dropped); not the stop controller, FIFO pointers,     write of 1 and a write
-                     words identifier or held data                                 of 0 with one transfer
+                     words identifiers, held data or a words post in flight        of 0 with one transfer
                                                                                    or more between them)
 CTRL.RX_RESET        receive pin registers and acceptance; the core discards       4 clk_adc and 4 clk_core
                      FIFO entries while it is set and abandons an open window      cycles

@@ -618,7 +618,7 @@ commit f9ed4dd passed every group:
 
 Weaknesses of these tests, not covered:
 
-- The 2-bit words identifier's wrap is not modelled.
+- The 2-bit words identifier's wrap was not modelled (closed by the section that follows).
 - The sequence number is not checked on the first result after an enable toggle.
 - A chirp that starts within about 8 core cycles of the zero-word boundary is accepted with either words.
 - The stop of ``stop_at_window_end`` was placed on the old RTL's timing. Only that request cycle gave the
@@ -628,3 +628,58 @@ Weaknesses of these tests, not covered:
   before the clk_ref edge) failed on the old RTL.
 - Defects 2 and 3 are tested with tracking on, and 2b with F_START 0x01000000 (the bench's tone), not the
   standard chirp's settings.
+
+Identifier after core resets that cut the words post
+====================================================
+
+A defect of release 1.4 (RTL of commit ff71b85): the tracker stepped its 2-bit words identifier at every
+set it handed to the NCO and kept it through a core reset, also for a set whose words post a core reset
+cut before chirp control took it, and a core reset could cut the post itself. After three such resets the
+fourth start sequence's zero-word set took the identifier of the tracked words that chirp control still
+applied, and the NCO took that set for the next chirp, which carried the tracked words. The chirp was
+captured with the wrong replica.
+
+Mend (commit 5cd2853): the words request and its acknowledge synchronizer are reset by ``rst_n`` only, so
+a core reset no longer cuts a post; the tracker keeps the identifiers of its last two posts and reads the
+identifier of the last chirp-start event, and a new set takes the first identifier after the current one
+that is none of these three (specification, section 2.7).
+
+Test (commit 553e7bd): ``cut_posts_before_chirp`` in the resets run (seed 12) waits for a chirp that
+applies tracked words, writes three core resets 3 us after it, each written 27 hclk cycles after the write
+that released the one before, and releases a fourth so that the core's enable rise comes 40 core cycles
+(``+cut_lead``) before the next chirp's event; ``first_estimate_after_restart`` then checks the chirp after
+it. The bench's model already marks the chirp as one that must be refused, and every result is checked
+against the replica of its chirp's own words. The first form of the task queued 91 transfers into a queue
+of 64, which dropped the fourth reset without a word; the queue now holds 128 and a bus run that would
+overflow it fails.
+
+The task was run outside the sign-off command, with Verilator at -O0 and a probe bound to the tracker and
+chirp control on the old RTL only, for ``+cut_lead`` of 36 to 46:
+
+.. code-block:: text
+
+   old RTL (ff71b85), cut_lead 40, probe lines:
+   [813495000] DBG set_done id 1 / [813509000] DBG load_next id 2 / core reset asserts      (cut 1)
+   [814095000] DBG set_done id 2 / [814109000] DBG load_next id 3 / core reset asserts      (cut 2)
+   [814696000] DBG set_done id 3 / [814709000] DBG load_next id 0 / core reset asserts      (cut 3, held)
+   [909794000] DBG set_done id 0 / [909807000] DBG load_next id 1 / [909820000] words_post id 1
+   [909838000] DBG chirp_start applied 1 / [909888000] DBG capture id 1
+   [1060397.7 ns] ERROR: chirp 8 was captured although its event came 40 core cycles after the enable
+   rise, before the zero words reached chirp control (estimated with a stale replica set)
+   [1060397.7 ns] ERROR: chirp 8 at stream position 22587, d 1, replica words ffd7 ffffffdf ff: got 64 0
+   5582 b3e1 / 40 0 4665 505d, expected 64 0 5581 b41d / 40 0 4665 5099
+
+   old RTL: cut_lead 38, 40, 42, 44 and 46 fail as above; 36 passes (the event comes before the set)
+   new RTL (5cd2853): cut_lead 36 to 46 pass
+
+The probe prints the identifier before the step at ``set_done`` and after it at ``load_next``; here the
+tracked words carried identifier 1, and each reset cut the start sequence in the cycle after the set went
+to the NCO, before the post.
+
+Weaknesses of this test, not covered:
+
+- The resets are placed by the write spacing of 27 hclk cycles, which put each cut in the cycle after the
+  set's hand-over on this run's clock phases; another spacing or phase may cut before the hand-over (no
+  identifier consumed) or let the post through, and the test would then pass on the old RTL too.
+- Only the resets run has the task, with one seed and one lead (40 cycles).
+- A cut that lands in the cycles of the post itself, which the new RTL lets complete, is not forced.
