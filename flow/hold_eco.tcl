@@ -10,7 +10,8 @@
 # alone, in both modes, and repairs hold with delay cells and buffers. As in
 # the timing ECO stage, the changed cells are legalized with every other
 # cell locked, and only their nets are routed again. Before the repair the
-# stage splits two leaf clock nets (below).
+# stage splits two leaf clock nets and moves one cell off an NPC spacing
+# (below).
 
 source $::env(FLOW_SCRIPTS)/common.tcl
 
@@ -132,6 +133,37 @@ proc split_leaf {name} {
 foreach name $split_nets {
   split_leaf $name
 }
+
+# The sign-off deck found npc.2 (NPC spacing under 0.27 um) on run U where
+# and2_0 _098620_ abuts o21ai_0 _098618_ on its left. The and2_0 moves one
+# site to the right, into the filler gap there; anything else there stops
+# the stage.
+proc move_right {name left_name} {
+  global block
+  set inst [$block findInst $name]
+  set left [$block findInst $left_name]
+  if {$inst eq "NULL" || $left eq "NULL"} {
+    error "hold eco: no $name or $left_name for the NPC move"
+  }
+  set box [$inst getBBox]
+  if {[[$left getBBox] xMax] != [$box xMin] || [[$left getBBox] yMin] != [$box yMin]} {
+    error "hold eco: $name does not abut $left_name"
+  }
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set x1 [expr {[$box xMax] + $site}]
+  foreach other [$block getInsts] {
+    set obox [$other getBBox]
+    if {$other ne $inst && [$obox yMin] < [$box yMax] && [$obox yMax] > [$box yMin]
+        && [$obox xMin] < $x1 && [$obox xMax] > [$box xMax]} {
+      error "hold eco: no free site right of $name ([$other getName])"
+    }
+  }
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + $site}] $y
+  puts "hold eco: $name moved one site right, off $left_name"
+}
+
+move_right _098620_ _098618_
 
 unset_dont_use {*dlygate* *clkdlybuf*}
 repair_timing -hold -hold_margin 0.04 -setup_margin 0.0 -max_passes 10
