@@ -349,4 +349,13 @@ names the run that covers it.
        copy of run T's repair-round database, and is not in the flow of release 1.4.
      - run T: the antenna stage stopped once, at ``peak_bin0[3]``, and left 8 antenna nets; the clean-up
        stage found only li1 notches and did not route
+   * - L9
+     - Hold was repaired with the three corners loaded in one session. On run U's routes that session read
+       -0.014 ns where the fast corner's own report read -0.036 ns, and sign-off failed hold at tt and ff on
+       two scan paths; the cause of the difference was not found.
+     - high
+     - A hold ECO stage on the routed block loads the fast corner alone and repairs hold with a 0.04 ns
+       margin (flow/hold_eco.tcl). Its route stopped on DRT-1231 and the retry routed the whole block
+       again, which left 62 nets over the antenna rule (row L8).
+     - run U: signoff slack passes at every corner in both modes
 

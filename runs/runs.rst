@@ -270,3 +270,23 @@ area without the macros.
      - 0 (router and drc deck)
      - 448,802 (floorplan)
      - routing.rst
+   * - U before the hold ECO
+     - 5cd2853 / 553e7bd
+     - antenna stage without a stop, 4 antenna nets; clean-up and timing ECO without route; GDS; views; sign-off run, which failed hold at tt and ff, clock pin slew at tt and one npc.2 spacing
+     - +0.039 (sign-off)
+     - 0.000
+     - -0.014 (sign-off, ff)
+     - 0
+     - 1 (drc deck)
+     - 448,802 (floorplan)
+     - routing.rst
+   * - U, identifier mend, hold ECO at the fast corner (release 1.5)
+     - 5cd2853 / 3ce73df
+     - hold ECO whose route stopped on DRT-1231 and routed the block again, 62 antenna nets; GDS; views; sign-off run; own checks
+     - +0.053 (sign-off)
+     - 0.000
+     - +0.034 (sign-off, ff)
+     - 0
+     - 0 (router and drc deck)
+     - 448,802 (floorplan)
+     - routing.rst

@@ -11,48 +11,48 @@ notes with the pin order are in doc/integration.rst.
 
 ![Routed block](runs/grafton_csync_routed.png)
 
-The block after run T (runs/routing.rst): the SRAM ring around the transform engine, the receive, estimator,
+The block after run U (runs/routing.rst): the SRAM ring around the transform engine, the receive, estimator,
 tracker and register-file column on the west side, the converter, chirp and AHB pins packed under that column
 on the south edge, and the core clock's root under its pins on the north edge.
 
 ## Status
 
-The design is **not signed off**. Release 1.4 is the routed block of run T (runs/routing.rst), with the RTL of
-commit ff71b85 (the enable, reset and stop fixes of runs/bench.rst) and the flow of commit 8620938, whose
-stages up to the clean-up are those of commit 7a67734. Its sign-off run, made by `make signoff
-NUM_THREADS=8` on commit 8620938 (runs/signoff.csv), gives SIGNOFF OPEN, with 27 checks passed and antenna
-and electrical open, each in signoff/pending: 8 antenna nets, 9 slew pins at ss and 2 at tt, and one
-capacitance pin at ss. Setup, hold, recovery, removal and clock pin slew pass. Of the own checks, the clock
-skew and insertion delay of clk_core and the insertion delay of hclk miss, and the estimates-resume figure
-misses in its worst case, which the testbench does not reach; each is in signoff/pending. Release 1.3 (run S)
-keeps its record in runs/routing.rst and its runs/signoff.csv in commit 4dc745e. Rows of the following table
-that name run T come from run T. The others come from earlier runs and were not measured again.
+The design is **not signed off**. Release 1.5 is the routed block of run U (runs/routing.rst), with the RTL of
+commit 5cd2853 (the tracker issues no words identifier that chirp control may still apply, runs/bench.rst)
+and the flow of commit 3ce73df, which adds a hold ECO stage at the fast corner. Its sign-off run, made by
+`make signoff NUM_THREADS=12` on commit 3ce73df (runs/signoff.csv), gives SIGNOFF OPEN, with 27 checks
+passed and antenna and electrical open, each in signoff/pending: 62 antenna nets, 22 slew pins at ss and 3
+at tt. Setup, hold, recovery, removal, clock pin slew and the DRC deck pass. Of the own checks, the clock skew
+and insertion delay of clk_core and the insertion delay of hclk miss, and the estimates-resume figure misses
+in its worst case, which the testbench does not reach; each is in signoff/pending. Release 1.4 (run T) keeps
+its record in runs/routing.rst and its runs/signoff.csv in commit 61ff40f. Rows of the following table that
+name run U come from run U. The others come from earlier runs and were not measured again.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock at ss_100C_1v60 with 5% OCV | 13.333 ns, setup met | met; WNS +0.037 ns, ``u_dechirp_mixer.second`` into ``mix_i0[15]`` (-0.070 ns before the timing ECO stage) | signoff run, run T |
-| Hold at ss, tt and ff | met in both modes | met; worst +0.208 ns at ss, +0.057 ns at tt and +0.034 ns at ff in func, +0.251, +0.057 and +0.040 ns in shift | signoff run, run T |
+| Clock at ss_100C_1v60 with 5% OCV | 13.333 ns, setup met | met; WNS +0.053 ns | signoff run, run U |
+| Hold at ss, tt and ff | met in both modes | met; worst +0.265 ns at ss, +0.089 ns at tt and +0.047 ns at ff in func, +0.235, +0.073 and +0.034 ns in shift (-0.008 ns at tt and -0.014 ns at ff before the hold ECO stage) | signoff run, run U |
 | Clock skew per domain | 0.6 ns at ss and ff | clk_core 0.882 ns at ss in run T (pending; run S met it with 0.556 ns); every other domain and corner met | scripts/clock_skew.py, run T |
 | Insertion delay per domain | 3.5 ns at ss and ff | clk_core 5.325 ns and hclk 3.629 ns at ss in run T; lowest clk_core 4.686 ns and hclk 3.517 ns in run P (pending); clk_adc and clk_ref pass, every domain passes at ff | scripts/clock_skew.py, runs T and P |
-| Clock pin slew | 150 ps at tt | met; worst 117.41 ps, ``u_estimator.cordic_x[18]`` | signoff run, run T |
+| Clock pin slew | 150 ps at tt | met; worst 130.72 ps (160.03 ps before the hold ECO stage split two leaf nets) | signoff run, run U |
 | Recovery and removal, every reset | met at ss and ff | met; worst recovery +2.313 ns (core, ss), worst removal +0.089 ns (clk_ref, ff) | scripts/reset_timing.py, run T |
 | Core reset release | within one 13.333 ns cycle at ss and ff | met, with 2.313 ns of recovery slack at ss and 8.706 ns at ff | scripts/reset_timing.py, run T |
 | Starting utilization | 45% | 45.0% at floorplan (every instance over the core), 46.1% after placement | check_floorplan, run T |
 | Outline | about 1.5:1, long side south; 4.4 to 4.6 mm2 | die 2,617.40 x 1,754.40 um (4.59 mm2), core 2,597.16 x 1,732.64 um | run N |
-| Routing | no overflow, no violation, met1 to met5 | no overflow, 0 router violations, drc deck 0, lvs pass, met1 to met5 | signoff run, run T |
-| Antenna | no net over the rule | 8 nets (pending) | signoff run, run T |
-| Static IR drop | 3% per rail | 0.35% (6.33 mV), fed at all 254 strap ends (estimate: the SRAMs' power is assumed) | signoff run, run T |
-| Electrical (slew, capacitance, fanout) | within the library limits in both modes | 9 pins over the slew limit at ss (worst 1.784 ns) and 2 at tt (1.112 ns), one pin over its capacitance limit at ss (pending); ff passes | signoff run, run T |
+| Routing | no overflow, no violation, met1 to met5 | no overflow, 0 router violations, drc deck 0 (one npc.2 spacing before the hold ECO stage), lvs pass, met1 to met5 | signoff run, run U |
+| Antenna | no net over the rule | 62 nets (pending; 4 before the hold ECO stage routed the block again) | signoff run, run U |
+| Static IR drop | 3% per rail | 0.35% (6.31 mV), fed at all 254 strap ends (estimate: the SRAMs' power is assumed) | signoff run, run U |
+| Electrical (slew, capacitance, fanout) | within the library limits in both modes | 22 pins over the slew limit at ss (worst 1.507 ns, a clock trunk tap's input) and 3 at tt (1.019 ns) (pending); no capacitance pin; ff passes | signoff run, run U |
 | Clock stop and restart | no unknown output | none at 41,302 edges across 24 stops (four-state) | scripts/stop_xcheck.sh on the synthesized netlist, run T |
 | Stop and restart run | 10 clk_adc and hclk stops, 2 clk_core stops in under 50,000 cycles; no lost or repeated sample; data within 10 clk_adc cycles | 30 of 30 figures pass: 16 clk_adc, 13 hclk and 2 clk_core stops in a sequence of 48,820 cycles, none lost or repeated, data within 8 cycles | scripts/check_stop_restart.py on the testbench's stop_restart runs, run T |
-| Update latency | at most 6,000 core cycles | 4,786 (5,322 in the buffer_miss run) | testbench workload, run T |
-| Missed chirps in the workload | 0 | 0 | testbench workload, run T |
+| Update latency | at most 6,000 core cycles | 4,786 (5,322 in the buffer_miss run) | testbench workload, run U |
+| Missed chirps in the workload | 0 | 0 | testbench workload, run U |
 | Estimates resume after a core restart | within 2 intervals of the restart | not met in the worst case (pending): up to 2.49 + 12W/7,500 intervals (2.67 at W = 110) after a restart just after a chirp start; the bench's restarts measure 13,596 to 14,523 core cycles (1.81 to 1.94 intervals) at W = 16 | scripts/check_stop_restart.py on the testbench's stop_restart runs, run T |
 | No unknown output after reset | none | none in 45,595 clock edges with the core idle | scripts/reset_xcheck.sh on the synthesized netlist, run T |
 | Scan shift | every chain | 16 chains, 6,231 flops, each scan_out equal to its scan_in delayed by the chain length | flow/scan_shift.py on the final netlist, run T |
-| Cells | about 36,000 (limit 72,000) | 58,019 synthesized, 68,632 placed in the final netlist | signoff run, run T |
-| Coverage | 90% of lines and branches | 98.906% of lines, 98.308% of branches | signoff run, run T |
-| Mutants | 85% of all, 70% of control | 28 of 30, 20 of 20 | signoff run, run T |
+| Cells | about 36,000 (limit 72,000) | 58,136 synthesized, 68,144 placed in the final netlist | signoff run, run U |
+| Coverage | 90% of lines and branches | 98.916% of lines, 98.321% of branches | signoff run, run U |
+| Mutants | 85% of all, 70% of control | 28 of 30, 20 of 20 | signoff run, run U |
 | Hand-off views | every view read back | GDS, LEF, three Liberty models, two netlists, three SPEF and six SDC read back | make views, run T |
 
 Releases 1.1 to 1.4 carry two changes that release 1.0 does not contain: the tracker keeps each frame's
@@ -125,9 +125,12 @@ Known open points, each found by a test, a probe or reading:
 - Synthesis merges the registered core-enable levels of the capture side, the estimator and the tracker into
   ``u_estimator.enable_previous``, and the crossing list names that flop, so a synthesis that keeps another
   of them fails the crossings check until the list follows.
-- The tests of the enable, reset and stop fixes leave weaknesses, listed in runs/bench.rst: the identifier's
-  wrap is not modelled, a chirp within about 8 core cycles of the zero-word boundary passes with either
-  words, and the stop at a window's end was timed on the old RTL.
+- The tests of the enable, reset and stop fixes leave weaknesses, listed in runs/bench.rst: a chirp within
+  about 8 core cycles of the zero-word boundary passes with either words, and the stop at a window's end was
+  timed on the old RTL. The test of the identifier after core resets (``cut_posts_before_chirp``) places its
+  cuts by a fixed write spacing that cut in the cycle after the set's hand-over on the resets run's clock
+  phases; on other phases it could pass on the old RTL too, and a cut in the cycles of the post itself is not
+  forced.
 - A chirp that starts within about 48 core cycles after the core sees ENABLE rise, or after a core-reset
   release, finds no replica set and is counted missed (specification, section 2.7).
 - The clean-up stage trusts ``drt::check_drc``; the check was seen to find 25 violations on a copy with one
