@@ -651,7 +651,8 @@ that released the one before, and releases a fourth so that the core's enable ri
 it. The bench's model already marks the chirp as one that must be refused, and every result is checked
 against the replica of its chirp's own words. The first form of the task queued 91 transfers into a queue
 of 64, which dropped the fourth reset without a word; the queue now holds 128 and a bus run that would
-overflow it fails.
+overflow it fails. With ``+cut_reads=40`` (133 transfers) the resets run was seen to fail with ``more than
+128 transfers queued for one bus run``.
 
 The task was run outside the sign-off command, with Verilator at -O0 and a probe bound to the tracker and
 chirp control on the old RTL only, for ``+cut_lead`` of 36 to 46:
@@ -675,6 +676,17 @@ chirp control on the old RTL only, for ``+cut_lead`` of 36 to 46:
 The probe prints the identifier before the step at ``set_done`` and after it at ``load_next``; here the
 tracked words carried identifier 1, and each reset cut the start sequence in the cycle after the set went
 to the NCO, before the post.
+
+The sign-off run of run U, on commit 3ce73df with the bench of commit 1839818, passed bench (19 of 19),
+coverage and mutants:
+
+.. code-block:: text
+
+   figures: bench_update_cycles=4786 bench_missed_chirps=0 bench_resume_from_chirp_cycles=11262
+            bench_resume_from_restart_cycles=14523
+   lines 98.916%, branches 98.321%, mutants 28 of 30 (all) and 20 of 20 (control)
+   survivors: u_chirp_nco.first_q is never reset, u_rx_capture.tag_q is never reset
+   note: the runs took 43 s in all; over 40 s makes gatesim and mutants slow
 
 Weaknesses of this test, not covered:
 

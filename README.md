@@ -32,45 +32,50 @@ name run U come from run U. The others come from earlier runs and were not measu
 |---|---|---|---|
 | Clock at ss_100C_1v60 with 5% OCV | 13.333 ns, setup met | met; WNS +0.053 ns | signoff run, run U |
 | Hold at ss, tt and ff | met in both modes | met; worst +0.265 ns at ss, +0.089 ns at tt and +0.047 ns at ff in func, +0.235, +0.073 and +0.034 ns in shift (-0.008 ns at tt and -0.014 ns at ff before the hold ECO stage) | signoff run, run U |
-| Clock skew per domain | 0.6 ns at ss and ff | clk_core 0.882 ns at ss in run T (pending; run S met it with 0.556 ns); every other domain and corner met | scripts/clock_skew.py, run T |
-| Insertion delay per domain | 3.5 ns at ss and ff | clk_core 5.325 ns and hclk 3.629 ns at ss in run T; lowest clk_core 4.686 ns and hclk 3.517 ns in run P (pending); clk_adc and clk_ref pass, every domain passes at ff | scripts/clock_skew.py, runs T and P |
+| Clock skew per domain | 0.6 ns at ss and ff | clk_core 0.911 ns at ss in run U (pending; run S met it with 0.556 ns); every other domain and corner met | scripts/clock_skew.py, run U |
+| Insertion delay per domain | 3.5 ns at ss and ff | clk_core 5.376 ns and hclk 3.502 ns at ss in run U; lowest clk_core 4.686 ns and hclk 3.517 ns in run P (pending); clk_adc and clk_ref pass, every domain passes at ff | scripts/clock_skew.py, runs U and P |
 | Clock pin slew | 150 ps at tt | met; worst 130.72 ps (160.03 ps before the hold ECO stage split two leaf nets) | signoff run, run U |
-| Recovery and removal, every reset | met at ss and ff | met; worst recovery +2.313 ns (core, ss), worst removal +0.089 ns (clk_ref, ff) | scripts/reset_timing.py, run T |
-| Core reset release | within one 13.333 ns cycle at ss and ff | met, with 2.313 ns of recovery slack at ss and 8.706 ns at ff | scripts/reset_timing.py, run T |
-| Starting utilization | 45% | 45.0% at floorplan (every instance over the core), 46.1% after placement | check_floorplan, run T |
+| Recovery and removal, every reset | met at ss and ff | met; worst recovery +3.155 ns (core, ss), worst removal +0.150 ns (clk_ref, ff) | scripts/reset_timing.py, run U |
+| Core reset release | within one 13.333 ns cycle at ss and ff | met, with 3.155 ns of recovery slack at ss and 9.050 ns at ff | scripts/reset_timing.py, run U |
+| Starting utilization | 45% | 45.0% at floorplan (every instance over the core), 46.1% after placement | check_floorplan, run U |
 | Outline | about 1.5:1, long side south; 4.4 to 4.6 mm2 | die 2,617.40 x 1,754.40 um (4.59 mm2), core 2,597.16 x 1,732.64 um | run N |
 | Routing | no overflow, no violation, met1 to met5 | no overflow, 0 router violations, drc deck 0 (one npc.2 spacing before the hold ECO stage), lvs pass, met1 to met5 | signoff run, run U |
 | Antenna | no net over the rule | 62 nets (pending; 4 before the hold ECO stage routed the block again) | signoff run, run U |
 | Static IR drop | 3% per rail | 0.35% (6.31 mV), fed at all 254 strap ends (estimate: the SRAMs' power is assumed) | signoff run, run U |
 | Electrical (slew, capacitance, fanout) | within the library limits in both modes | 22 pins over the slew limit at ss (worst 1.507 ns, a clock trunk tap's input) and 3 at tt (1.019 ns) (pending); no capacitance pin; ff passes | signoff run, run U |
-| Clock stop and restart | no unknown output | none at 41,302 edges across 24 stops (four-state) | scripts/stop_xcheck.sh on the synthesized netlist, run T |
-| Stop and restart run | 10 clk_adc and hclk stops, 2 clk_core stops in under 50,000 cycles; no lost or repeated sample; data within 10 clk_adc cycles | 30 of 30 figures pass: 16 clk_adc, 13 hclk and 2 clk_core stops in a sequence of 48,820 cycles, none lost or repeated, data within 8 cycles | scripts/check_stop_restart.py on the testbench's stop_restart runs, run T |
+| Clock stop and restart | no unknown output | none at 41,302 edges across 24 stops (four-state) | scripts/stop_xcheck.sh on the synthesized netlist, run U |
+| Stop and restart run | 10 clk_adc and hclk stops, 2 clk_core stops in under 50,000 cycles; no lost or repeated sample; data within 10 clk_adc cycles | 30 of 30 figures pass: 16 clk_adc, 13 hclk and 2 clk_core stops in a sequence of 48,820 cycles, none lost or repeated, data within 8 cycles | scripts/check_stop_restart.py on the testbench's stop_restart runs, run U |
 | Update latency | at most 6,000 core cycles | 4,786 (5,322 in the buffer_miss run) | testbench workload, run U |
 | Missed chirps in the workload | 0 | 0 | testbench workload, run U |
-| Estimates resume after a core restart | within 2 intervals of the restart | not met in the worst case (pending): up to 2.49 + 12W/7,500 intervals (2.67 at W = 110) after a restart just after a chirp start; the bench's restarts measure 13,596 to 14,523 core cycles (1.81 to 1.94 intervals) at W = 16 | scripts/check_stop_restart.py on the testbench's stop_restart runs, run T |
-| No unknown output after reset | none | none in 45,595 clock edges with the core idle | scripts/reset_xcheck.sh on the synthesized netlist, run T |
-| Scan shift | every chain | 16 chains, 6,231 flops, each scan_out equal to its scan_in delayed by the chain length | flow/scan_shift.py on the final netlist, run T |
+| Estimates resume after a core restart | within 2 intervals of the restart | not met in the worst case (pending): up to 2.49 + 12W/7,500 intervals (2.67 at W = 110) after a restart just after a chirp start; the bench's restarts measure 13,596 to 14,523 core cycles (1.81 to 1.94 intervals) at W = 16 | scripts/check_stop_restart.py on the testbench's stop_restart runs, run U |
+| No unknown output after reset | none | none in 45,595 clock edges with the core idle | scripts/reset_xcheck.sh on the synthesized netlist, run U |
+| Scan shift | every chain | 16 chains, 6,235 flops, each scan_out equal to its scan_in delayed by the chain length | flow/scan_shift.py on the final and placed netlists, run U |
 | Cells | about 36,000 (limit 72,000) | 58,136 synthesized, 68,144 placed in the final netlist | signoff run, run U |
 | Coverage | 90% of lines and branches | 98.916% of lines, 98.321% of branches | signoff run, run U |
 | Mutants | 85% of all, 70% of control | 28 of 30, 20 of 20 | signoff run, run U |
-| Hand-off views | every view read back | GDS, LEF, three Liberty models, two netlists, three SPEF and six SDC read back | make views, run T |
+| Hand-off views | every view read back | GDS, LEF, three Liberty models, two netlists, three SPEF and six SDC read back | make views, run U |
 
-Releases 1.1 to 1.4 carry two changes that release 1.0 does not contain: the tracker keeps each frame's
+Releases 1.1 to 1.5 carry two changes that release 1.0 does not contain: the tracker keeps each frame's
 offset, first sample index and latency until its result is posted (design review, row C7), and the core
 clock's unit gates hang on a planned trunk of ``clkbuf_16`` (specification, section 4.3). Releases 1.2 to
-1.4 also pack only the clock controller's flops into the clock root box (design review, row L1). Release 1.3
+1.5 also pack only the clock controller's flops into the clock root box (design review, row L1). Release 1.3
 adds the event gate's driver, the far sinks' copies of their leaf buffers, the SRAM output buffers and the
 checked clean-up route (design review, rows L4 to L7). Release 1.4 carries the RTL of the enable, reset and
 stop fixes (runs/bench.rst), moves cells off the router's first worker edges before the antenna and clean-up
 routes, leaves li1 notches to the sign-off deck, and repairs setup once more in a timing ECO stage on the
-routed block (flow/timing_eco.tcl).
+routed block (flow/timing_eco.tcl). Release 1.5 carries the RTL of the words identifier mend (runs/bench.rst)
+and a hold ECO stage at the fast corner alone (flow/hold_eco.tcl, design review, row L9), which also splits
+two leaf clock nets and moves one cell off an NPC spacing.
 
-To rebuild release 1.4, run `make signoff NUM_THREADS=8` in an empty build folder on commit 8620938 or
-later, in a checkout beside the locked limits. Run T itself was built in three steps (runs/routing.rst): the
-stages up to the repair round on commit ff71b85, the antenna and clean-up stages on commit 7a67734, and the
-timing ECO, final stages, views, sign-off and own checks on commit 8620938 in a copy of that build folder.
-Its stages took about 3 h 45 min at 8 threads: global placement 34 minutes, detailed routing 26, the repair
-round 26, the antenna stage 57, the timing ECO 7, the views 8 and the sign-off run 32.
+To rebuild release 1.5, run `make signoff NUM_THREADS=12` in an empty build folder on commit 3ce73df or
+later, in a checkout beside the locked limits. Run U itself was built in two steps (runs/routing.rst): every
+stage up to the timing ECO, the final stages, the views and a sign-off run on commits 5cd2853 and 553e7bd,
+then the hold ECO, the final stages, the views, the sign-off run and the own checks on commit 3ce73df in the
+same build folder. Its stages, the sign-off run and the own checks took about 3 h 5 min at 12 threads:
+global placement 25 minutes, detailed routing 13, the repair round 19, the antenna stage 30, the hold ECO 21
+(18 of them in its two routes, the second of the whole block after DRT-1231), the views 8 and the sign-off
+run 29. The stage scripts of release 1.4 are all in
+the flow of release 1.5.
 
 ### Release 1.0
 
@@ -91,12 +96,12 @@ Known open points, each found by a test, a probe or reading:
 
 - Neither the core clock nor hclk meets 3.5 ns of insertion delay at ss. Three structures were tried: the
   stock tree (run L, 7.259 ns), the tree builder with the root cells under the pin and the groups balanced
-  (run N, 6.738 ns, skew 1.294 ns), and a planned trunk of ``clkbuf_16`` to the unit gates (runs O to T, 4.686
-  to 5.362 ns; run T 5.325 ns). The latest sinks lie under the widest unit gates, whose leaf trees take 2.1 to
+  (run N, 6.738 ns, skew 1.294 ns), and a planned trunk of ``clkbuf_16`` to the unit gates (runs O to U, 4.686
+  to 5.376 ns; run U 5.376 ns, and hclk 3.502 ns). The latest sinks lie under the widest unit gates, whose leaf trees take 2.1 to
   2.3 ns, and the group balancing lifts the other groups to them (runs/routing.rst).
-- The core clock's skew at ss is 0.882 ns in release 1.4, against 0.6 ns. The same tree flow gave 0.556 ns
-  on run S's placement; on run T's, whose global placement ended short of its congestion target, the group
-  balancing already left 0.636 ns of spread at placement.
+- The core clock's skew at ss is 0.911 ns in release 1.5 (0.882 ns in release 1.4), against 0.6 ns. The same
+  tree flow gave 0.556 ns on run S's placement; on run T's, whose global placement ended short of its
+  congestion target, the group balancing already left 0.636 ns of spread at placement.
 - Setup misses by 0.168 ns at ss on 14 endpoints of the dechirp mixer in release 1.0: the root gate drives 256
   fF with 1.16 ns of slew before the first tree buffer, so those launches come 1.03 ns after their captures.
 - The repair round leaves 137 nets over the antenna rule. A second round of diodes, with the other wires kept
@@ -113,12 +118,22 @@ Known open points, each found by a test, a probe or reading:
   routes every net. The flow moves cells off the first iteration's edges only, and run T's antenna stage
   still stopped once, in the second optimization iteration. Clearing every line (commit 8c7ec72) routed
   without a stop on a copy of run T's repair-round database, but is not in the flow (design review, row L8).
-- The antenna stage leaves nets over the rule (run T: 8 after six rounds), and it repairs slew on the routes
-  by resizing only: in run T one SRAM input net misses the slew limit at ss and tt and its driver the
-  capacitance limit, and six other pins miss the slew limit at ss by 0.01 to 0.16 ns.
+  The hold ECO stage does not move cells off worker edges: in run U its route stopped at
+  ``engine_write_address1[6]``'s RESET_B, on no changed net, and its retry routed the whole block again.
+- Release 1.5 has 62 nets over the antenna rule. The antenna stage had left 4, but the hold ECO stage's retry
+  after DRT-1231 routed the whole block again, and the antenna stage's diodes do not fit those routes. A diode
+  stage after the hold ECO (flow/diode_eco.tcl, not in the flow) stopped on DRT-1231 in its first round on a
+  copy of run U's database.
+- The antenna stage repairs slew on the routes by resizing only. In release 1.5, 22 pins miss the slew limit
+  at ss and 3 at tt: the inputs of the core clock trunk's taps and balance buffers, on heads' nets of 2.4 to
+  2.65 mm driven by ``clkbuf_16`` (up to 1.507 ns), and antenna diodes (signoff/pending).
 - The clean-up stage does not route for li1 notches (NS Metal) that ``drt::check_drc`` lists, since the
   router neither reports nor removes them (runs/routing.rst); the sign-off DRC deck judges them, and passed
-  run T.
+  runs T and U.
+- The hold repairs before the hold ECO stage judge hold with three corners loaded in one session, which read
+  -0.014 ns on run U's routes where the fast corner alone read -0.036 ns; the cause was not found. The hold
+  ECO stage names the two leaf clock nets that it splits and the cell that it moves off an NPC spacing, as
+  found on run U, and stops where they are not found, so a layout from another netlist needs its own list.
 - The timing ECO stage reads parasitics that another session extracted: extraction in the session of a
   later detailed route made the router refuse untouched wires as non-orthogonal (DRT-1010), for a reason
   not found.
@@ -159,8 +174,10 @@ Known open points, each found by a test, a probe or reading:
   (scripts/reset_xcheck.sh and scripts/stop_xcheck.sh) cover reset with the core idle and a clock stop and
   restart, on the synthesized netlist, not the whole workload.
 - Global placement of the 4.6 mm2 outline takes 22 to 34 minutes at 8 threads (run T spent most of its
-  iterations in routability mode). CI runs `make test` beside it on the other cores; the last CI on record
-  took 1,892 s, against an aim of 20 minutes.
+  iterations in routability mode) and 25 minutes at 12 (run U). CI runs `make test` beside it on the other
+  cores; the last CI on record took 2,079 s, against an aim of 20 minutes. The bench's twelve runs took 43 s
+  in run U's sign-off run, over the 40 s that the sign-off command advises for gatesim and mutants, since the
+  resets run now holds the cut-post resets.
 - The scan inputs' port buffers are inserted at their pins but move in global placement, and four of them
   miss the slew limit at ss.
 - Synthesis grew by 7,450 cells when the estimator's root step was pipelined: ABC's delay mapping turned full
@@ -191,7 +208,7 @@ The main targets are listed in the following table.
 | Target | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, pins, macro ring, taps, grid, scan flops, scan input buffers, global placement (west units fenced, the core clock's root cells fixed under their pins, channels held to 30% density), chain stitching and detailed placement |
-| `make route` | clock trees (a planned core trunk, the event gate's driver beside it, far sinks on copies of their leaf buffers) with the core's and hclk's sink groups balanced and repair at ss, tt and ff; repair in the shift mode at ss and ff; global routing with repair and antenna diodes on the routes; detailed routing, fillers, and a repair round on extracted parasitics (diodes on the detailed routes, slew, load, setup and hold, then layer jumps on new global routes) with the block routed again; the antenna stage (buffers beside far-driven SRAM inputs and far-loaded SRAM outputs, then diodes in free row slots for the pins over the antenna rule and a repair of slew, load and setup on the extracted routes, in up to six rounds of one session, where only the changed nets are routed again after the first); a clean-up route only where `check_drc` finds violations; the final database, netlists and GDS |
+| `make route` | clock trees (a planned core trunk, the event gate's driver beside it, far sinks on copies of their leaf buffers) with the core's and hclk's sink groups balanced and repair at ss, tt and ff; repair in the shift mode at ss and ff; global routing with repair and antenna diodes on the routes; detailed routing, fillers, and a repair round on extracted parasitics (diodes on the detailed routes, slew, load, setup and hold, then layer jumps on new global routes) with the block routed again; the antenna stage (buffers beside far-driven SRAM inputs and far-loaded SRAM outputs, then diodes in free row slots for the pins over the antenna rule and a repair of slew, load and setup on the extracted routes, in up to six rounds of one session, where only the changed nets are routed again after the first); a clean-up route only where `check_drc` finds violations; a timing ECO stage that repairs setup on the extracted routes; a hold ECO stage at the fast corner alone that splits two leaf clock nets, moves one cell off an NPC spacing and repairs hold; the final database, netlists and GDS |
 | `make views` | the hand-off views from the final database (GDS, LEF abstract, Liberty models at three corners, netlists, SPEF at three corners, stand-alone SDC for both modes, pin order), each read back by another tool; `views-bad` refuses a truncated Liberty |
 | `make signoff` | `make route` and `make views`, then the whole `signoff run` with `--record` (runs/signoff.csv) and the project's own checks (`make own-checks`), whose verdicts stand whatever the command's |
 | `make early` | `signoff run --early` on the placed database |
