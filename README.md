@@ -123,7 +123,7 @@ Known open points, each found by a test, a probe or reading:
 - Release 1.5 has 62 nets over the antenna rule. The antenna stage had left 4, but the hold ECO stage's retry
   after DRT-1231 routed the whole block again, and the antenna stage's diodes do not fit those routes. A diode
   stage after the hold ECO (flow/diode_eco.tcl, not in the flow) stopped on DRT-1231 in its first round on a
-  copy of run U's database.
+  copy of run U's database, routed the block again, and left 11 nets after its second round.
 - The antenna stage repairs slew on the routes by resizing only. In release 1.5, 22 pins miss the slew limit
   at ss and 3 at tt: the inputs of the core clock trunk's taps and balance buffers, on heads' nets of 2.4 to
   2.65 mm driven by ``clkbuf_16`` (up to 1.507 ns), and antenna diodes (signoff/pending).
