@@ -186,7 +186,7 @@ Software resets the receive and core domains separately through CTRL.RX_RESET an
 section 4). Each request is synchronized into its own domain, and no port accepts a transfer while the logic
 behind it is in reset. A core reset released while ENABLE is set acts as an enable, so the chirp words on the
 chirp control port return to zero at the next chirp start, or at the one after when the release comes within
-about 48 core cycles of a chirp start (specification, section 2.7). A core reset does not cut a words post to
+about 48 core cycles before a chirp start (specification, section 2.7). A core reset does not cut a words post to
 chirp control that has started; it completes, and the zero words follow it. In scan mode the
 synchronizers pass ``rst_n`` straight to every register, so the tester must hold it constant through the
 shift.
