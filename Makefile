@@ -158,7 +158,7 @@ $(OUT)/5_6_timing.odb: $(call sha,$(OUT)/5_5_cleanup.odb $(SDC_FUNC) flow/timing
 	$(call stage,5_6_timing,$(OPENROAD) flow/timing_eco.tcl)
 
 # Hold repair at the fast corner alone, in a session of its own
-$(OUT)/5_7_hold.odb: $(call sha,$(OUT)/5_6_timing.odb $(SDC_FUNC) flow/hold_eco.tcl flow/extract_spef.tcl flow/common.tcl)
+$(OUT)/5_7_hold.odb: $(call sha,$(OUT)/5_6_timing.odb $(SDC_FUNC) flow/hold_eco.tcl flow/diode_rounds.tcl flow/extract_spef.tcl flow/common.tcl)
 	$(call stage,5_7_hold,env STAGE_LOG=$(OUT)/logs/5_7_hold.log $(OPENROAD) flow/hold_eco.tcl)
 
 $(OUT)/6_final.odb: $(call sha,$(OUT)/5_7_hold.odb flow/final.tcl flow/common.tcl)

@@ -264,6 +264,26 @@ puts "hold eco: detailed_route [expr {[clock seconds] - $start}] s"
 
 set antennas [check_antennas -report_file $reports/5_7_hold_antennas.rpt]
 puts "hold eco: $antennas antenna nets"
+
+# When the route above stopped on DRT-1231, its retry routed the whole block
+# again, and the antenna stage's diodes no longer fit (run U: 62 nets over
+# the rule, against 4 before). Diodes then go in, in rounds in this session,
+# where the router routes only the nets that gained one.
+source $::env(FLOW_SCRIPTS)/diode_rounds.tcl
+if {$antennas > 0} {
+  set antennas [diode_rounds 5_7_hold 4]
+  puts "hold eco: $antennas antenna nets after the diode rounds"
+}
+set open_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2
+      && [$net getWire] eq "NULL"} {
+    lappend open_nets [$net getName]
+  }
+}
+if {[llength $open_nets]} {
+  error "hold eco: [llength $open_nets] nets without wires, the first [lindex $open_nets 0]"
+}
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 check_placement -verbose
 global_connect
