@@ -356,6 +356,7 @@ names the run that covers it.
      - high
      - A hold ECO stage on the routed block loads the fast corner alone and repairs hold with a 0.04 ns
        margin (flow/hold_eco.tcl). Its route stopped on DRT-1231 and the retry routed the whole block
-       again, which left 62 nets over the antenna rule (row L8).
-     - run U: signoff slack passes at every corner in both modes
+       again, which left 62 nets over the antenna rule (row L8, run U); diodes in rounds in the same session
+       took them to 3 (flow/diode_rounds.tcl, run V).
+     - runs U and V: signoff slack passes at every corner in both modes
 

@@ -677,8 +677,8 @@ The probe prints the identifier before the step at ``set_done`` and after it at 
 tracked words carried identifier 1, and each reset cut the start sequence in the cycle after the set went
 to the NCO, before the post.
 
-The sign-off run of run U, on commit 3ce73df with the bench of commit 1839818, passed bench (19 of 19),
-coverage and mutants:
+The sign-off runs of runs U and V, on commits 3ce73df and 7ac9b26 with the bench of commit 1839818, passed
+bench (19 of 19), coverage and mutants; run V's gave:
 
 .. code-block:: text
 

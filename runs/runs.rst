@@ -280,12 +280,22 @@ area without the macros.
      - 1 (drc deck)
      - 448,802 (floorplan)
      - routing.rst
-   * - U, identifier mend, hold ECO at the fast corner (release 1.5)
+   * - U, identifier mend, hold ECO at the fast corner
      - 5cd2853 / 3ce73df
      - hold ECO whose route stopped on DRT-1231 and routed the block again, 62 antenna nets; GDS; views; sign-off run; own checks
      - +0.053 (sign-off)
      - 0.000
      - +0.034 (sign-off, ff)
+     - 0
+     - 0 (router and drc deck)
+     - 448,802 (floorplan)
+     - routing.rst
+   * - V, hold ECO with diode rounds (release 1.5)
+     - 5cd2853 / 7ac9b26
+     - run U's folder copied; hold ECO whose route stopped on DRT-1231 and routed the block again, then four diode rounds, 3 antenna nets; GDS; views; sign-off run; own checks
+     - +0.052 ns (sign-off)
+     - 0.000
+     - +0.033 ns (sign-off, ff)
      - 0
      - 0 (router and drc deck)
      - 448,802 (floorplan)

@@ -11,49 +11,49 @@ notes with the pin order are in doc/integration.rst.
 
 ![Routed block](runs/grafton_csync_routed.png)
 
-The block after run U (runs/routing.rst): the SRAM ring around the transform engine, the receive, estimator,
+The block after run V (runs/routing.rst): the SRAM ring around the transform engine, the receive, estimator,
 tracker and register-file column on the west side, the converter, chirp and AHB pins packed under that column
 on the south edge, and the core clock's root under its pins on the north edge.
 
 ## Status
 
-The design is **not signed off**. Release 1.5 is the routed block of run U (runs/routing.rst), with the RTL of
+The design is **not signed off**. Release 1.5 is the routed block of run V (runs/routing.rst), with the RTL of
 commit 5cd2853 (the tracker issues no words identifier that chirp control may still apply, runs/bench.rst)
-and the flow of commit 3ce73df, which adds a hold ECO stage at the fast corner. Its sign-off run, made by
-`make signoff NUM_THREADS=12` on commit 3ce73df (runs/signoff.csv), gives SIGNOFF OPEN, with 27 checks
-passed and antenna and electrical open, each in signoff/pending: 62 antenna nets, 22 slew pins at ss and 3
-at tt. Setup, hold, recovery, removal, clock pin slew and the DRC deck pass. Of the own checks, the clock skew
+and the flow of commit 7ac9b26, which adds a hold ECO stage at the fast corner with diodes in rounds after
+its route. Its sign-off run, made by `make signoff NUM_THREADS=12` on commit 7ac9b26 (runs/signoff.csv),
+gives SIGNOFF OPEN, with 27 checks passed and antenna and electrical open, each in signoff/pending: 3 antenna nets,
+22 slew pins at ss and 3 at tt. Setup, hold, recovery, removal, clock pin slew and the DRC deck pass. Of the own checks, the clock skew
 and insertion delay of clk_core and the insertion delay of hclk miss, and the estimates-resume figure misses
 in its worst case, which the testbench does not reach; each is in signoff/pending. Release 1.4 (run T) keeps
 its record in runs/routing.rst and its runs/signoff.csv in commit 61ff40f. Rows of the following table that
-name run U come from run U. The others come from earlier runs and were not measured again.
+name run V come from run V. The others come from earlier runs and were not measured again.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Clock at ss_100C_1v60 with 5% OCV | 13.333 ns, setup met | met; WNS +0.053 ns | signoff run, run U |
-| Hold at ss, tt and ff | met in both modes | met; worst +0.265 ns at ss, +0.089 ns at tt and +0.047 ns at ff in func, +0.235, +0.073 and +0.034 ns in shift (-0.008 ns at tt and -0.014 ns at ff before the hold ECO stage) | signoff run, run U |
-| Clock skew per domain | 0.6 ns at ss and ff | clk_core 0.911 ns at ss in run U (pending; run S met it with 0.556 ns); every other domain and corner met | scripts/clock_skew.py, run U |
-| Insertion delay per domain | 3.5 ns at ss and ff | clk_core 5.376 ns and hclk 3.502 ns at ss in run U; lowest clk_core 4.686 ns and hclk 3.517 ns in run P (pending); clk_adc and clk_ref pass, every domain passes at ff | scripts/clock_skew.py, runs U and P |
-| Clock pin slew | 150 ps at tt | met; worst 130.72 ps (160.03 ps before the hold ECO stage split two leaf nets) | signoff run, run U |
-| Recovery and removal, every reset | met at ss and ff | met; worst recovery +3.155 ns (core, ss), worst removal +0.150 ns (clk_ref, ff) | scripts/reset_timing.py, run U |
-| Core reset release | within one 13.333 ns cycle at ss and ff | met, with 3.155 ns of recovery slack at ss and 9.050 ns at ff | scripts/reset_timing.py, run U |
-| Starting utilization | 45% | 45.0% at floorplan (every instance over the core), 46.1% after placement | check_floorplan, run U |
+| Clock at ss_100C_1v60 with 5% OCV | 13.333 ns, setup met | met; WNS +0.052 ns | signoff run, run V |
+| Hold at ss, tt and ff | met in both modes | met; worst +0.263 ns at ss, +0.089 ns at tt and +0.047 ns at ff in func, +0.235, +0.072 and +0.033 ns in shift (-0.008 ns at tt and -0.014 ns at ff before the hold ECO stage) | signoff run, run V |
+| Clock skew per domain | 0.6 ns at ss and ff | clk_core 0.912 ns at ss in run V (pending; run S met it with 0.556 ns); every other domain and corner met | scripts/clock_skew.py, run V |
+| Insertion delay per domain | 3.5 ns at ss and ff | clk_core 5.370 ns and hclk 3.502 ns at ss in run V; lowest clk_core 4.686 ns and hclk 3.517 ns in run P (pending); clk_adc and clk_ref pass, every domain passes at ff | scripts/clock_skew.py, runs V and P |
+| Clock pin slew | 150 ps at tt | met; worst 130.73 ps (160.03 ps before the hold ECO stage split two leaf nets) | signoff run, run V |
+| Recovery and removal, every reset | met at ss and ff | met; worst recovery +3.155 ns (core, ss), worst removal +0.150 ns (clk_ref, ff) | scripts/reset_timing.py, run V |
+| Core reset release | within one 13.333 ns cycle at ss and ff | met, with 3.155 ns of recovery slack at ss and 9.051 ns at ff | scripts/reset_timing.py, run V |
+| Starting utilization | 45% | 45.0% at floorplan (every instance over the core), 46.1% after placement | check_floorplan, run V |
 | Outline | about 1.5:1, long side south; 4.4 to 4.6 mm2 | die 2,617.40 x 1,754.40 um (4.59 mm2), core 2,597.16 x 1,732.64 um | run N |
-| Routing | no overflow, no violation, met1 to met5 | no overflow, 0 router violations, drc deck 0 (one npc.2 spacing before the hold ECO stage), lvs pass, met1 to met5 | signoff run, run U |
-| Antenna | no net over the rule | 62 nets (pending; 4 before the hold ECO stage routed the block again) | signoff run, run U |
-| Static IR drop | 3% per rail | 0.35% (6.31 mV), fed at all 254 strap ends (estimate: the SRAMs' power is assumed) | signoff run, run U |
-| Electrical (slew, capacitance, fanout) | within the library limits in both modes | 22 pins over the slew limit at ss (worst 1.507 ns, a clock trunk tap's input) and 3 at tt (1.019 ns) (pending); no capacitance pin; ff passes | signoff run, run U |
-| Clock stop and restart | no unknown output | none at 41,302 edges across 24 stops (four-state) | scripts/stop_xcheck.sh on the synthesized netlist, run U |
-| Stop and restart run | 10 clk_adc and hclk stops, 2 clk_core stops in under 50,000 cycles; no lost or repeated sample; data within 10 clk_adc cycles | 30 of 30 figures pass: 16 clk_adc, 13 hclk and 2 clk_core stops in a sequence of 48,820 cycles, none lost or repeated, data within 8 cycles | scripts/check_stop_restart.py on the testbench's stop_restart runs, run U |
-| Update latency | at most 6,000 core cycles | 4,786 (5,322 in the buffer_miss run) | testbench workload, run U |
-| Missed chirps in the workload | 0 | 0 | testbench workload, run U |
-| Estimates resume after a core restart | within 2 intervals of the restart | not met in the worst case (pending): up to 2.49 + 12W/7,500 intervals (2.67 at W = 110) after a restart just after a chirp start; the bench's restarts measure 13,596 to 14,523 core cycles (1.81 to 1.94 intervals) at W = 16 | scripts/check_stop_restart.py on the testbench's stop_restart runs, run U |
-| No unknown output after reset | none | none in 45,595 clock edges with the core idle | scripts/reset_xcheck.sh on the synthesized netlist, run U |
-| Scan shift | every chain | 16 chains, 6,235 flops, each scan_out equal to its scan_in delayed by the chain length | flow/scan_shift.py on the final and placed netlists, run U |
-| Cells | about 36,000 (limit 72,000) | 58,136 synthesized, 68,144 placed in the final netlist | signoff run, run U |
-| Coverage | 90% of lines and branches | 98.916% of lines, 98.321% of branches | signoff run, run U |
-| Mutants | 85% of all, 70% of control | 28 of 30, 20 of 20 | signoff run, run U |
-| Hand-off views | every view read back | GDS, LEF, three Liberty models, two netlists, three SPEF and six SDC read back | make views, run U |
+| Routing | no overflow, no violation, met1 to met5 | no overflow, 0 router violations, drc deck 0 (one npc.2 spacing before the hold ECO stage), lvs pass, met1 to met5 | signoff run, run V |
+| Antenna | no net over the rule | 3 nets (pending; 62 in run V, whose hold ECO routed the block again without diode rounds) | signoff run, run V |
+| Static IR drop | 3% per rail | 0.35% (6.31 mV), fed at all 254 strap ends (estimate: the SRAMs' power is assumed) | signoff run, run V |
+| Electrical (slew, capacitance, fanout) | within the library limits in both modes | 22 pins over the slew limit at ss (worst 1.507 ns, a clock trunk tap's input) and 3 at tt (1.018 ns) (pending); no capacitance pin; ff passes | signoff run, run V |
+| Clock stop and restart | no unknown output | none at 41,302 edges across 24 stops (four-state) | scripts/stop_xcheck.sh on the synthesized netlist, run V |
+| Stop and restart run | 10 clk_adc and hclk stops, 2 clk_core stops in under 50,000 cycles; no lost or repeated sample; data within 10 clk_adc cycles | 30 of 30 figures pass: 16 clk_adc, 13 hclk and 2 clk_core stops in a sequence of 48,820 cycles, none lost or repeated, data within 8 cycles | scripts/check_stop_restart.py on the testbench's stop_restart runs, run V |
+| Update latency | at most 6,000 core cycles | 4,786 (5,322 in the buffer_miss run) | testbench workload, run V |
+| Missed chirps in the workload | 0 | 0 | testbench workload, run V |
+| Estimates resume after a core restart | within 2 intervals of the restart | not met in the worst case (pending): up to 2.49 + 12W/7,500 intervals (2.67 at W = 110) after a restart just after a chirp start; the bench's restarts measure 13,596 to 14,523 core cycles (1.81 to 1.94 intervals) at W = 16 | scripts/check_stop_restart.py on the testbench's stop_restart runs, run V |
+| No unknown output after reset | none | none in 45,595 clock edges with the core idle | scripts/reset_xcheck.sh on the synthesized netlist, run V |
+| Scan shift | every chain | 16 chains, 6,235 flops, each scan_out equal to its scan_in delayed by the chain length | flow/scan_shift.py on the final and placed netlists, run V |
+| Cells | about 36,000 (limit 72,000) | 58,136 synthesized, 68,230 placed in the final netlist | signoff run, run V |
+| Coverage | 90% of lines and branches | 98.916% of lines, 98.321% of branches | signoff run, run V |
+| Mutants | 85% of all, 70% of control | 28 of 30, 20 of 20 | signoff run, run V |
+| Hand-off views | every view read back | GDS, LEF, three Liberty models, two netlists, three SPEF and six SDC read back | make views, run V |
 
 Releases 1.1 to 1.5 carry two changes that release 1.0 does not contain: the tracker keeps each frame's
 offset, first sample index and latency until its result is posted (design review, row C7), and the core
@@ -65,16 +65,17 @@ stop fixes (runs/bench.rst), moves cells off the router's first worker edges bef
 routes, leaves li1 notches to the sign-off deck, and repairs setup once more in a timing ECO stage on the
 routed block (flow/timing_eco.tcl). Release 1.5 carries the RTL of the words identifier mend (runs/bench.rst)
 and a hold ECO stage at the fast corner alone (flow/hold_eco.tcl, design review, row L9), which also splits
-two leaf clock nets and moves one cell off an NPC spacing.
+two leaf clock nets, moves one cell off an NPC spacing, and places diodes in rounds after its route
+(flow/diode_rounds.tcl).
 
-To rebuild release 1.5, run `make signoff NUM_THREADS=12` in an empty build folder on commit 3ce73df or
-later, in a checkout beside the locked limits. Run U itself was built in two steps (runs/routing.rst): every
-stage up to the timing ECO, the final stages, the views and a sign-off run on commits 5cd2853 and 553e7bd,
-then the hold ECO, the final stages, the views, the sign-off run and the own checks on commit 3ce73df in the
-same build folder. Its stages, the sign-off run and the own checks took about 3 h 5 min at 12 threads:
-global placement 25 minutes, detailed routing 13, the repair round 19, the antenna stage 30, the hold ECO 21
-(18 of them in its two routes, the second of the whole block after DRT-1231), the views 8 and the sign-off
-run 29. The stage scripts of release 1.4 are all in
+To rebuild release 1.5, run `make signoff NUM_THREADS=12` in an empty build folder on commit 7ac9b26 or
+later, in a checkout beside the locked limits. Run V itself was built in three steps (runs/routing.rst): every
+stage up to the timing ECO on commits 5cd2853 and 553e7bd (run U), the hold ECO of commit 3ce73df on that
+folder (run U), and then, in a copy of it, the hold ECO of commit 7ac9b26, the final stages, the views, the
+sign-off run and the own checks. Its stages, the sign-off run and the own checks took about 3 h 20 min at
+12 threads: global placement 25 minutes, detailed routing 13, the repair round 19, the antenna stage 30, the
+hold ECO 37 (18 of them in its two routes, the second of the whole block after DRT-1231, and 14 in four
+diode rounds), the views 8 and the sign-off run 29. The stage scripts of release 1.4 are all in
 the flow of release 1.5.
 
 ### Release 1.0
@@ -96,10 +97,10 @@ Known open points, each found by a test, a probe or reading:
 
 - Neither the core clock nor hclk meets 3.5 ns of insertion delay at ss. Three structures were tried: the
   stock tree (run L, 7.259 ns), the tree builder with the root cells under the pin and the groups balanced
-  (run N, 6.738 ns, skew 1.294 ns), and a planned trunk of ``clkbuf_16`` to the unit gates (runs O to U, 4.686
-  to 5.376 ns; run U 5.376 ns, and hclk 3.502 ns). The latest sinks lie under the widest unit gates, whose leaf trees take 2.1 to
+  (run N, 6.738 ns, skew 1.294 ns), and a planned trunk of ``clkbuf_16`` to the unit gates (runs O to V, 4.686
+  to 5.376 ns; run V 5.370 ns, and hclk 3.502 ns). The latest sinks lie under the widest unit gates, whose leaf trees take 2.1 to
   2.3 ns, and the group balancing lifts the other groups to them (runs/routing.rst).
-- The core clock's skew at ss is 0.911 ns in release 1.5 (0.882 ns in release 1.4), against 0.6 ns. The same
+- The core clock's skew at ss is 0.912 ns in release 1.5 (0.882 ns in release 1.4), against 0.6 ns. The same
   tree flow gave 0.556 ns on run S's placement; on run T's, whose global placement ended short of its
   congestion target, the group balancing already left 0.636 ns of spread at placement.
 - Setup misses by 0.168 ns at ss on 14 endpoints of the dechirp mixer in release 1.0: the root gate drives 256
@@ -120,10 +121,11 @@ Known open points, each found by a test, a probe or reading:
   without a stop on a copy of run T's repair-round database, but is not in the flow (design review, row L8).
   The hold ECO stage does not move cells off worker edges: in run U its route stopped at
   ``engine_write_address1[6]``'s RESET_B, on no changed net, and its retry routed the whole block again.
-- Release 1.5 has 62 nets over the antenna rule. The antenna stage had left 4, but the hold ECO stage's retry
-  after DRT-1231 routed the whole block again, and the antenna stage's diodes do not fit those routes. A diode
-  stage after the hold ECO (flow/diode_eco.tcl, not in the flow) stopped on DRT-1231 in its first round on a
-  copy of run U's database, routed the block again, and left 11 nets after its second round.
+- Release 1.5 has 3 nets over the antenna rule. The hold ECO stage's retry after DRT-1231 routes the whole
+  block again, which the antenna stage's diodes do not fit (run U: 62 nets, where the antenna stage had left
+  4); its four diode rounds then took run V's 62 nets to 3. A diode stage in a session of its own
+  (flow/diode_eco.tcl, not in the flow) stopped on DRT-1231 in its first round on a copy of run U's
+  database.
 - The antenna stage repairs slew on the routes by resizing only. In release 1.5, 22 pins miss the slew limit
   at ss and 3 at tt: the inputs of the core clock trunk's taps and balance buffers, on heads' nets of 2.4 to
   2.65 mm driven by ``clkbuf_16`` (up to 1.507 ns), and antenna diodes (signoff/pending).
@@ -208,7 +210,7 @@ The main targets are listed in the following table.
 | Target | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, pins, macro ring, taps, grid, scan flops, scan input buffers, global placement (west units fenced, the core clock's root cells fixed under their pins, channels held to 30% density), chain stitching and detailed placement |
-| `make route` | clock trees (a planned core trunk, the event gate's driver beside it, far sinks on copies of their leaf buffers) with the core's and hclk's sink groups balanced and repair at ss, tt and ff; repair in the shift mode at ss and ff; global routing with repair and antenna diodes on the routes; detailed routing, fillers, and a repair round on extracted parasitics (diodes on the detailed routes, slew, load, setup and hold, then layer jumps on new global routes) with the block routed again; the antenna stage (buffers beside far-driven SRAM inputs and far-loaded SRAM outputs, then diodes in free row slots for the pins over the antenna rule and a repair of slew, load and setup on the extracted routes, in up to six rounds of one session, where only the changed nets are routed again after the first); a clean-up route only where `check_drc` finds violations; a timing ECO stage that repairs setup on the extracted routes; a hold ECO stage at the fast corner alone that splits two leaf clock nets, moves one cell off an NPC spacing and repairs hold; the final database, netlists and GDS |
+| `make route` | clock trees (a planned core trunk, the event gate's driver beside it, far sinks on copies of their leaf buffers) with the core's and hclk's sink groups balanced and repair at ss, tt and ff; repair in the shift mode at ss and ff; global routing with repair and antenna diodes on the routes; detailed routing, fillers, and a repair round on extracted parasitics (diodes on the detailed routes, slew, load, setup and hold, then layer jumps on new global routes) with the block routed again; the antenna stage (buffers beside far-driven SRAM inputs and far-loaded SRAM outputs, then diodes in free row slots for the pins over the antenna rule and a repair of slew, load and setup on the extracted routes, in up to six rounds of one session, where only the changed nets are routed again after the first); a clean-up route only where `check_drc` finds violations; a timing ECO stage that repairs setup on the extracted routes; a hold ECO stage at the fast corner alone that splits two leaf clock nets, moves one cell off an NPC spacing, repairs hold and, after its route, places diodes in rounds; the final database, netlists and GDS |
 | `make views` | the hand-off views from the final database (GDS, LEF abstract, Liberty models at three corners, netlists, SPEF at three corners, stand-alone SDC for both modes, pin order), each read back by another tool; `views-bad` refuses a truncated Liberty |
 | `make signoff` | `make route` and `make views`, then the whole `signoff run` with `--record` (runs/signoff.csv) and the project's own checks (`make own-checks`), whose verdicts stand whatever the command's |
 | `make early` | `signoff run --early` on the placed database |
